@@ -1,0 +1,323 @@
+Chartres-JDE units
+==================
+
+This is the reference for the signals between the units of
+``chartres_jde``. The top module (``rtl/chartres_jde.sv``) wires them as
+described here. Behaviour at the ports is in the interface document
+(Chartres-JDE interface), which takes precedence.
+
+Conventions
+-----------
+
+Every unit except ``jde_regs`` runs on ``clk``. ``reset_n`` is the output of
+``jde_reset_sync``: it falls asynchronously with ``rst_n`` and rises on a clock
+edge. Control registers use it as a synchronous reset
+(``always_ff @(posedge clk) if (!reset_n) ...``). Datapath registers have no
+reset. The only flops with an asynchronous reset are the reset synchronisers
+and the handshake outputs, which are built from ``jde_handshake_reg`` so that
+they are low from the moment the reset is asserted. Scan flops in ASAP7 have no
+asynchronous reset, so these stay off the scan chains.
+
+A register group of more than a few bits that loads only on a stage's advance
+is clocked through ``jde_clock_gate`` (enable = the advance, ``test_en`` =
+``scan_en``). The clocks then stop when there is no traffic, which is what keeps
+idle power within the specification's 15%. Only ``jde_clock_gate``,
+``jde_sync``, ``jde_reset_sync``, ``jde_bank_ram`` and ``jde_bounds_ram`` touch
+kit cells or macros.
+
+A *pulse* is high for one cycle. A *level* is registered unless stated. A count
+such as ``tiles_done`` is registered, starts at 0 on ``job_start`` and only
+grows during a job.
+
+Job signals
+-----------
+
+``jde_ctrl`` drives these to every unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``job_start``
+     - pulse in the cycle in which an accepted job launches; units clear their
+       job state on it
+   * - ``job_forward``, ``job_backward``
+     - level, high from the cycle after ``job_start`` until the job's end
+   * - ``job_samples`` [9:0]
+     - N, 1 to 512
+   * - ``job_max_length`` [7:0]
+     - M
+   * - ``job_words`` [5:0]
+     - words of a clipped row, ceil(M/4), 4 to 32
+   * - ``job_tiles`` [5:0]
+     - T = ceil(N/16), 1 to 32
+   * - ``job_skew``
+     - 0 for K = 1, 1 for K = 9
+
+All five values are static from ``job_start`` to the job's end. Units ignore
+arbiter grants, bounds data and the other direction's signals unless their own
+direction's job is running. A unit finishes its work before it reports done, so
+when ``jde_ctrl`` ends the job every pipeline is empty.
+
+Bank mapping
+------------
+
+Word w (elements 4w to 4w+3) of local sample s (0 to 15) of tile t lives in
+tile slot q = t mod 8, bank (sigma(s) + w) mod 16, address 32q + w, where
+sigma(s) = K s mod 16. With K = 9, sigma(s) = s for even s and s + 8 mod 16
+for odd s. Element 4w+e is in bits 16e+15:16e of the word.
+
+``jde_ctrl`` sets K = 9 when ceil(M/4) mod 16 lies from 5 to 12, and K = 1
+otherwise. The cycle model (Specification, Throughput) gives the figures
+behind this rule.
+
+Row-bounds memories (``jde_offset``)
+------------------------------------
+
+The bounds word of sample i is {start (15 bits), width (7 bits), c (8 bits)} in
+bits 29:0: start is s_i in pairs, width is w_i in pairs and c is c_i in
+elements. A sample taken as length 0 has width 0 and c 0. Even samples are in
+memory 0 and odd samples in memory 1, both at address i/2.
+
+The offset unit serves two read clients, each with one port per memory:
+
+* The row port (``row_read_*``): the scatter in forward jobs and the gather in
+  backward jobs. A request in cycle t (``row_read_enable[r]``,
+  ``row_read_address[r]``) is always served. ``bounds_data[r]`` holds the word
+  in cycle t+2, when ``row_read_valid[r]`` is high.
+* The column port (``column_read_*``): the readout in forward jobs and the
+  gradient write in backward jobs. A request is served in cycle t only if
+  ``column_read_grant[r]`` is high in that cycle (combinational: no row request
+  on memory r). A served request returns in cycle t+2 with
+  ``column_read_valid[r]``.
+
+The offset unit writes bounds only in forward jobs and only in cycles with no
+read on that memory. ``bounds_count`` is the number of samples, counted from 0,
+whose bounds are written; a reader may read sample i once
+``bounds_count`` > i. ``lengths_done`` rises when all N bounds are written and
+the length stream of the job has ended (all beats taken, or an early
+``tlast``). ``total_pairs`` is S, valid while ``lengths_done`` is high. The
+three length errors are levels that stay high until the next ``job_start``.
+
+Arbitration (``jde_arbiter``)
+-----------------------------
+
+One side of each direction works column by column and the other row by row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Column side
+     - Jagged side
+   * - forward
+     - readout, reads
+     - scatter, writes
+   * - backward
+     - gradient write, writes
+     - gather, reads
+
+In cycle t the column side may present ``column_request`` with
+``column_mask`` (the banks that hold live words of the column) and
+``column_address`` (32q + w, the same in every bank). The column side wins
+every bank in its mask, so a presented request is always issued.
+
+In cycle t the jagged side presents its queue: ``queue_valid``,
+``queue_bank`` for each of ``QUEUE_WORDS`` entries, and ``queue_head``, the
+oldest entry. Age runs from the head around the circular index. For each bank
+that the column side does not take, the arbiter grants the oldest valid entry
+that wants it.
+
+At edge t+1 the arbiter registers ``grant_column``, ``grant_column_address``,
+``grant_jagged`` (one bit a bank), ``grant_entry`` (the entry granted in each
+bank) and ``entry_granted`` (one bit an entry). In cycle t+1:
+
+* the jagged side must present, for each bank b with ``grant_jagged[b]``, the
+  address of entry ``grant_entry[b]`` on ``bank_address[b]`` and, in forward
+  jobs, its data on ``bank_write_data[b]``. Entries flagged in
+  ``entry_granted`` are still in place in cycle t+1 and must be gone from
+  ``queue_valid`` in cycle t+2. The arbiter itself skips them in cycle t+1.
+* the gradient write must present the column's data, in bank order, on
+  ``column_write_data`` (backward jobs).
+
+``jde_bank_array`` registers the command of every bank at edge t+2 in the
+bank-port registers at the channel mouths, the SRAM acts at edge t+3, and the
+read data is in ``bank_read_data[b]`` (capture register) in cycle t+4. So data
+of a read presented in cycle t is available in cycle t+4, for both sides.
+
+Tile slots
+----------
+
+A slot is written by one side and read by the other. Each writer reports
+``tiles_done``: the number of tiles whose last word or column has been granted.
+Each reader reports ``tiles_freed``: the number of tiles whose last read has
+been granted. A reader may present reads of tile t only once the writer's
+``tiles_done`` > t, and a writer may present writes into tile t only once the
+reader's ``tiles_freed`` + 8 > t. Both travel the same bank-port pipeline, so
+these counts are enough to keep every read behind its write.
+
+Scatter path (``jde_scatter``)
+------------------------------
+
+The scatter path takes the jagged stream, places every kept word of every row
+into its bank and reports the forward cut. Its stages are:
+
+1. Input slice: the input register with a one-entry skid, and ``jag_in_tready``
+   from a ``jde_handshake_reg``. The segment decode (which sample, pair and
+   word each lane belongs to) is computed a beat ahead from the beat count and
+   prefetched bounds, and registered with the beat.
+2. Lane crossbar (``jde_xbar``) with length masks: lanes beyond c of their row
+   are dropped, and pairs are assembled into words. A word that straddles two
+   beats waits for its second half in a one-lane carry. A row whose kept pairs
+   end on an even pair gives a word whose upper half is zero.
+3. Request queue: ``QUEUE_WORDS`` words in row order, each with bank, address
+   and data.
+4. Grant (arbiter), bank register, write.
+
+From the edge at which the input register takes the beat that completes a
+word to the edge at which the SRAM writes it is at most six cycles when the
+word meets no conflict. An assertion in the scatter path holds this.
+
+Its registered stall reaches the enables of the crossbar stage in the next
+cycle. Words of tile t enter the queue only when the readout's
+``tiles_freed`` + 8 > t. ``tiles_done`` counts tiles all of whose words have
+been granted. When the stream ends early, the remaining tiles count as done once
+the queue is empty. The expected number of beats is ceil(S/16), known once
+``lengths_done`` is high; a beat that needs bounds not yet written waits.
+
+``cut_valid``, ``cut_sample`` and ``cut_element`` give the forward cut as the
+interface document defines it, as levels that are valid before
+``tiles_done`` passes the cut's tile. ``error_early`` and ``error_late`` are
+levels until the next ``job_start``. ``done`` rises when the stream of the job
+has ended and every word has been granted. ``beat_taken`` pulses for each beat
+taken while the job runs (drop-state beats are not counted). ``stall_cycle``
+pulses for each cycle of the job with ``jag_in_tvalid`` high (registered) and
+``jag_in_tready`` low.
+
+The drop state after a late ``tlast`` belongs to the scatter path and outlives
+the job. Only a core reset clears it.
+
+Readout (``jde_readout``)
+-------------------------
+
+For tile t, once the scatter's ``tiles_done`` > t, the readout reads the c of
+its 16 samples through the column port, applies the cut and N (samples at or
+beyond N, and from the cut on, are zero), and then reads columns w = 0 to
+``job_words``-1 of slot t mod 8 with masks of the live words (4w < the sample's
+effective c). Each column comes back in bank order four cycles after its
+request. The readout rotates it back by w, undoes the skew, zero-fills every
+element at or beyond the sample's effective c, and sends beats 2w and 2w+1
+(only 2w when 2w+1 = M/2).
+
+The output slice is the output register with a second entry behind it.
+``tile_out_tready`` drives the load of the output register directly, which is
+the one exception to registered port inputs: an AXI4-Stream master must know
+at each edge whether its beat was taken. Column reads are issued only when the
+beats they give are sure to find room. ``tiles_freed`` counts tiles whose
+last column read has been presented, ``tiles_sent`` tiles whose last beat has
+been taken, and ``beat_sent`` pulses for each beat taken.
+
+Gradient write (``jde_grad_write``)
+-----------------------------------
+
+The gradient write takes the gradient tiles. Two beats form column w of the
+tile (beat 2w gives elements 0 and 1 of each word, beat 2w+1 elements 2 and 3;
+when M/2 is odd the last column has only its first beat and elements 2 and 3
+are zero). Once the gather's ``tiles_freed`` + 8 > t, it reads the c of the 16
+samples through the column port, then presents column w of slot t mod 8 with
+the mask of live words and, in the next cycle, the data rotated to bank order.
+Input slice, skid and ``grad_in_tready`` are as in the scatter path.
+
+``tiles_done`` counts tiles whose last column has been presented. The cut
+(``cut_valid``, ``cut_tile``, ``cut_beat``) and errors follow the interface
+document; after an early ``tlast`` the remaining columns and tiles are
+presented as done without writes, since the gather zero-fills them. ``done``
+rises when every tile is done. ``beat_taken`` and ``stall_cycle`` are as in
+the scatter path. The drop state after a late ``tlast`` outlives the job.
+
+Gather path (``jde_gather``)
+----------------------------
+
+The gather reads rows sample-major. For each sample i below N, once the
+gradient write's ``tiles_done`` passes its tile, it reads the bounds word
+through the row port and queues the read of words w = 0 to ceil(e/4)-1, where
+e is c_i limited by the backward cut. Reads go through a request queue of
+``QUEUE_WORDS`` entries to the arbiter, each tagged with its place in the
+output. Data comes back four cycles after the request, possibly out of order
+between banks. The compaction crossbar (``jde_xbar``) places each word's pairs
+at pairs s_i + 2w and s_i + 2w + 1 of the packed stream. Pairs of row i at or
+beyond e/2 and below w_i are zero, and the last beat is zero beyond S.
+
+The output slice and ``grad_out_tready`` are as in the readout. ``tiles_freed``
+counts tiles all of whose reads have been granted. ``done`` rises when the last
+beat (ceil(S/16) beats, ``tlast`` on the last) has been taken, or at once when
+S is 0. ``beat_sent`` pulses for each beat taken.
+
+Job control (``jde_ctrl``)
+--------------------------
+
+``jde_ctrl`` holds the core side of the register crossings, checks the
+descriptor, keeps the bounds' N, M and valid flag, launches jobs, collects
+errors and the cut, ends jobs, and keeps the counters.
+
+Crossings. ``jde_regs`` synchronises every level into the other domain with
+``jde_sync``, and each bus is held static while the level that qualifies it is
+high. The handshakes are four-phase, with every level low in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Request (from)
+     - Acknowledge (from)
+     - Data held static
+   * - start
+     - ``start_request`` (regs)
+     - ``start_acknowledge`` (ctrl)
+     - ``request_samples``, ``request_max_length``, ``request_backward``
+   * - completion
+     - ``done_request`` (ctrl)
+     - ``done_acknowledge`` (regs)
+     - ``done_errors`` [7:0] (``ERROR`` bits 7:0), ``done_cut`` (``CUT``)
+   * - alive
+     - ``core_alive`` (ctrl)
+     - ``alive_acknowledge`` (regs)
+     -
+   * - counter
+     - ``counter_request`` (regs)
+     - ``counter_acknowledge`` (ctrl)
+     - ``counter_select`` (0 ``BEATS_IN``, 1 ``BEATS_OUT``, 2 ``STALLS``),
+       ``counter_value``
+
+``core_busy`` (ctrl) is a plain level: high from the start's acceptance until
+the completion handshake is back at rest.
+
+Core side. After reset ``core_alive`` is 0. It rises once
+``alive_acknowledge`` is seen low, and stays high until the next core reset.
+The core accepts a start only when it is alive, has seen ``start_request`` low
+since its reset, is idle, and ``start_request`` is high with
+``start_acknowledge`` low. It then checks the descriptor (``DESC_BAD``, then
+``NO_BOUNDS``, then ``BOUNDS_MISMATCH``). A refused job goes straight to the
+completion handshake with its error. An accepted one pulses ``job_start`` and
+runs. Forward jobs end when ``lengths_done``, the scatter's ``done`` and
+``tiles_sent`` = T all hold; backward jobs when the gradient write's and the
+gather's ``done`` hold. The bounds become valid, with the job's N and M, at the
+end of a forward job, and invalid at its start. ``start_acknowledge`` follows
+``start_request`` (raised on acceptance, lowered when the request is seen low).
+A counter request is answered with a snapshot of the selected counter.
+
+Register side (``jde_regs``). An accepted start copies the descriptor, sets
+``BUSY``, clears ``DONE``, ``ABORT``, ``ERROR`` and ``CUT``, and raises
+``start_request``, which falls when ``start_acknowledge`` is seen high. A
+completion seen while the register side waits for it sets ``DONE``, clears
+``BUSY`` and loads ``ERROR`` bits 7:0 and ``CUT``. ``alive_acknowledge``
+follows the synchronised ``core_alive``. A start accepted while
+``alive_acknowledge`` is low (the core is in reset or has not yet come back)
+ends at once with ``ABORT`` and raises no request. When the synchronised ``core_alive``
+falls (a core reset), the register side withdraws ``start_request``, clears
+``BUSY`` and sets ``ABORT`` if a job was running or a start was on its way.
+After a register reset, ``BUSY`` reads 1 until the synchronised
+``core_busy``, ``done_request`` and ``counter_acknowledge`` are all low and
+``core_alive`` is high; completions seen in that time are acknowledged and
+dropped.
