@@ -25,7 +25,6 @@ module jde_bank_array (
   logic [15:0][63:0]     port_write_data;
   logic [15:0][63:0]     ram_read_data;
   logic [15:0]           read_pending;
-  logic [15:0]           read_returning;
 
   // bank-port registers at each channel's mouth
   always_ff @(posedge clk) begin
@@ -33,14 +32,12 @@ module jde_bank_array (
       port_enable    <= '0;
       port_write     <= '0;
       read_pending   <= '0;
-      read_returning <= '0;
     end else begin
       for (int bank = 0; bank < 16; bank++) begin
         port_enable[bank] <= grant_column[bank] | grant_jagged[bank];
         port_write[bank]  <= forward ? grant_jagged[bank] : grant_column[bank];
       end
       read_pending   <= port_enable & ~port_write;
-      read_returning <= read_pending;
     end
   end
 
@@ -83,9 +80,13 @@ module jde_bank_array (
       .gated_clk(capture_clock)
     );
 
+    logic [63:0] captured;
+
     always_ff @(posedge capture_clock) begin
-      bank_read_data[bank] <= ram_read_data[bank];
+      captured <= ram_read_data[bank];
     end
+
+    assign bank_read_data[bank] = captured;
   end
 
 endmodule
