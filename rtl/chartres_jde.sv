@@ -1,6 +1,6 @@
 module chartres_jde #(
   parameter int XBAR_LANES  = 16,
-  parameter int QUEUE_WORDS = 16
+  parameter int QUEUE_WORDS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
