@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added cases
+R2-1 to R2-5. Each finding is kept here with the fix that the design carries
+and the test or run that covers it. Test names are runs of the testbench
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Forward, N = 512, M = 128, every L = 120: row s+1 word 0 met row s
+       word 17 in one bank in 14 of 30 windows of a tile, so a tile took 76
+       bank cycles for 64 beats (81%).
+     - serious
+     - Request queue in row order; words behind a collision are granted in
+       the same cycle.
+     - ``long_rows``, cycle model table
+   * - DR-2
+     - The first beat of a window reached its bank seven cycles after the
+       input register took it, and a word across two beats later still.
+     - serious
+     - Segment decode a beat ahead, one-lane carry for a straddling word;
+       write at most six cycles after the completing beat.
+     - assertion in ``jde_scatter``, every run
+   * - DR-3
+     - Rows of 34 elements put 17 words into a two-beat window.
+     - serious
+     - A queue of ``QUEUE_WORDS`` words, not a two-beat window.
+     - ``odd_rows``
+   * - DR-4
+     - N = 512, M = 64, L_511 = 128: the bounds held no width for the last row,
+       so the gradient output came two beats short with an early ``tlast``.
+     - serious
+     - The bounds word packs start, width and clipped length.
+     - ``clipped_last``
+   * - DR-5
+     - A reset of one domain alone could start a job from a stale start
+       toggle.
+     - serious
+     - Four-phase level handshakes whose idle state is the reset state.
+     - ``core_reset``, ``reg_reset``
+   * - DR-6
+     - A status read right after start showed the previous job's ``DONE``.
+     - serious
+     - The start write itself sets ``BUSY`` and clears ``DONE``, ``ERROR`` and
+       ``CUT``; completion returns its error bits in the same handshake.
+     - ``registers``
+   * - DR-7
+     - An early ``tlast`` let stale bank words leave the block.
+     - serious
+     - The cut is recorded; readout and gather zero-fill from it.
+     - ``errors`` (fresh engine and after an earlier job)
+   * - DR-8
+     - Bad lengths, N of 0 or above 512 and a bad M raised no error, and
+       N = 513 overwrote sample 0's bounds.
+     - moderate
+     - ``LEN_BAD`` and ``DESC_BAD`` with defined outcomes.
+     - ``errors``
+   * - DR-9
+     - 90% held only at M = 128: uniform L = M = 32 gave 67%.
+     - moderate
+     - Skew K of 1 or 9 chosen from M; the figure is the lowest of six jobs.
+     - ``workload``, cycle model table
+   * - DR-10
+     - The size estimate left out the bank map, skids and rotators.
+     - serious
+     - Lane count set from the first synthesis; outline from measured area.
+     - first synthesis record in ``runs/``
+   * - DR-11
+     - Hold at the SRAM inputs needed more than two cells an input.
+     - moderate
+     - SRAM clock pins on the register tree after the tree is built; HB cells
+       allowed for hold repair.
+     - first clock-tree run
+   * - DR-12
+     - With ``scan_en`` held at 1, the timer passed no edge through the clock
+       gates, so shift-mode hold was never repaired.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` free; sign-off modes hold it.
+     - sign-off hold in ``shift`` at FF
+   * - R2-1
+     - An output register cannot both keep and advance its beat when
+       ``tready`` only reaches a register after the edge: with an always-ready
+       sink the fault is hidden.
+     - serious
+     - The sink's ``tready`` drives the output register's load, with a second
+       entry behind it, budgeted at the ECO's 50%.
+     - ``backpressure``, ``random``
+   * - R2-2
+     - With prefix grants, every L = 80 at M = 80 (K = 1) needed two grants a
+       row, 77%, and random rows about 87%.
+     - serious
+     - Oldest-first grant for each free bank; the column side masks the words
+       past a row's clipped length.
+     - ``workload``, cycle model table
+   * - R2-3
+     - A core reset during the start handshake left the request high, and the
+       core took it as a new start after the reset.
+     - serious
+     - Alive handshake; the core takes a start only after it has seen the
+       request low since its reset, and the register side withdraws the request
+       and sets ``ABORT``.
+     - ``core_reset``
+   * - R2-4
+     - After a register reset, the old job's completion was reported as the
+       new job's.
+     - serious
+     - The register side reports ``BUSY`` and refuses starts until the core is
+       idle and every handshake is at rest.
+     - ``reg_reset``
+   * - R2-5
+     - A backward job with another M or N read stale bank words without an
+       error.
+     - serious
+     - The bounds keep the forward job's N and M; a backward job that differs
+       is refused with ``BOUNDS_MISMATCH``, and one with no bounds with
+       ``NO_BOUNDS``.
+     - ``errors``

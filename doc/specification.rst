@@ -1,0 +1,303 @@
+Chartres-JDE specification
+==========================
+
+Chartres-JDE is one flat ASAP7 block, ``chartres_jde``, that turns jagged
+sequence features into padded dense tiles for the matrix engines and compacts
+the dense gradient tiles back into jagged form. It runs at 1.066 GHz
+(0.938 ns) on the HBM3E controller clock, holds 16 staging SRAMs and two
+row-bounds SRAMs, and is instanced 32 times on the die between the embedding
+lookup to the west and the matrix engines to the east.
+
+What the block does at its ports is given in the Chartres-JDE interface
+document, which a testbench can be written from. The signals between the
+units are given in the Chartres-JDE units document. This document gives the
+structure, the clocking, the floorplan and the budgets behind them.
+
+Data flow
+---------
+
+A forward job takes N sample lengths on ``len_in`` and the packed rows on
+``jag_in``. The offset unit prefix-sums the lengths into row bounds and writes
+them to the two row-bounds memories. The scatter path places each row's words
+into the 16 staging banks, and the readout reads the banks column by column
+and sends the padded tiles on ``tile_out``. A backward job takes padded
+gradient tiles on ``grad_in``. The gradient write stores them column by
+column, and the gather path reads them back row by row, with the forward
+job's bounds, and sends the packed gradient rows on ``grad_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Offset unit
+     - ``jde_offset``
+     - length prefix sums, clipping, bounds writes, two read clients
+   * - Scatter path
+     - ``jde_scatter`` with a ``jde_xbar``
+     - input slice, segment decode a beat ahead, lane crossbar with length
+       masks, request queue, bank writes
+   * - Bank arbiter
+     - ``jde_arbiter``
+     - column side first, then the oldest queued word for each free bank
+   * - Staging banks
+     - ``jde_bank_array``
+     - 16 ``jde_bank_ram``, bank-port registers, capture registers
+   * - Readout
+     - ``jde_readout``
+     - column reads, rotation and skew undo, zero fill, output slice
+   * - Gradient write
+     - ``jde_grad_write``
+     - input slice, two-beat column assembly, rotation to banks
+   * - Gather path
+     - ``jde_gather`` with a second ``jde_xbar``
+     - row-order reads through a request queue, reorder store, compaction
+       crossbar, zero fill, output slice
+   * - Job control
+     - ``jde_ctrl``
+     - descriptor checks, job launch and end, bounds record, errors, counters
+   * - Register port
+     - ``jde_regs``
+     - register file in the ``reg_clk`` domain and its crossings
+
+Staging banks
+-------------
+
+A bank word holds four consecutive elements of one sample. The 16 banks of
+256 words hold eight tile slots of 16 rows of up to 128 elements. Word w of
+local sample s in slot q lives in bank (sigma(s) + w) mod 16 at address
+32q + w, with sigma(s) = K s mod 16 and K of 1 or 9. A column (word w of all
+16 samples) then lies in 16 different banks at one address, and 16
+consecutive words of a row lie in 16 different banks. Undoing K = 9 after the
+rotation by w is a swap of the odd samples between the two halves.
+
+Each side of a job works in its own order. The column side (the readout
+forward, the gradient write backward) moves one column in one cycle. The
+jagged side (the scatter forward, the gather backward) moves words in row
+order. At one beat a clock in and one out, each side needs every bank about
+every other cycle, which is the banks' whole bandwidth, so both sides skip the
+words that lie at or beyond a row's clipped length.
+
+Arbitration
+~~~~~~~~~~~
+
+The column side presents at most one column a cycle, with the mask of banks
+that hold live words, and wins every bank in its mask. The jagged side keeps a
+circular queue of ``QUEUE_WORDS`` words in row order. For every bank that the
+column side leaves free, the arbiter grants the oldest queued word that wants
+it. A row boundary therefore costs only the words that collide, and the words
+behind a collision do not wait for it. The grant is computed in one cycle from
+registered requests and is registered. Read data returns four cycles after the
+request, through the bank-port registers at the channel mouths and the capture
+registers. The gather keeps each read's place in the output, because words can
+return out of order between banks.
+
+The choice of K, the queue depth and the grant policy rest on the cycle model
+(see Throughput). The queue holds 32 words and K is 9 for every M. A queue of
+16 words reached only 71% on the workload at M = 80, because a queue entry is
+held for two cycles after its grant and the jagged side receives its grants in
+bursts between columns. The plan's rule of K = 1 outside ceil(M/4) mod 16 of 5
+to 12 gave 90.8% against 93.4% for K = 9 at 32 words.
+
+Tile slots
+~~~~~~~~~~
+
+The eight slots form a ring. A column read of a tile waits until every word of
+the tile has been granted, and a write into a slot waits until the tile before
+it in that slot has been read out. Writers and readers exchange counts of
+tiles (``tiles_done`` and ``tiles_freed``). Both sides use the same bank-port
+pipeline, so a read granted after a write to the same word always sees it.
+
+Pipeline
+--------
+
+The scatter path writes a word at most six cycles after the input register
+takes the beat that completes it, when the word meets no conflict: crossbar,
+queue, grant, bank register, write. An assertion in the scatter path holds
+this. The segment decode depends only on the beat count and the prefetched
+bounds, so it is computed a beat ahead and registered with the input slice.
+
+Input slices keep a one-entry skid so that ``tready`` can come from a
+register. Output slices keep a second entry, and the sink's ``tready`` drives
+the load of the output register directly. This is the one case in which a port
+input does not go straight to a register: an AXI4-Stream master must know at
+each edge whether its beat was taken. The path from ``tile_out_tready`` and
+``grad_out_tready`` to the output registers' clock-gate enables is budgeted at
+the ECO's 50% of the period (469 ps at SS), which leaves room for a two-level
+buffer tree to the gates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.938 ns
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
+derates on cells and nets and 10% on the SRAMs, which have a typical view
+only. The corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for
+power. The modes are ``func`` and ``shift``, one SDC each, with ``scan_en``
+held by case analysis. The flow's own SDC leaves ``scan_en`` free, because a
+clock gate whose test enable is held at 1 passes no edge in the timer and its
+registers would get no shift-mode hold repair.
+
+Each reset is asserted asynchronously and released through a two-flop
+``jde_reset_sync``. Control registers take a synchronous reset from it, and
+datapath registers have none. Every handshake output is a flop with an
+asynchronous clear from the synchronised reset, so it is low from the moment
+the reset is asserted.
+
+Crossings
+~~~~~~~~~
+
+All crossings between ``clk`` and ``reg_clk`` are four-phase handshakes of
+levels through ``jde_sync`` synchronisers, with their data held static while
+the request or acknowledge is high. The idle state of every level is its reset
+state on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Purpose
+   * - start
+     - carries the descriptor to the core
+   * - completion
+     - carries the end of a job, its error bits and the cut
+   * - alive
+     - tells the register side that the core has been reset, so that the
+       register side withdraws a pending start and sets ``ABORT``
+   * - counter
+     - carries a snapshot of one counter
+
+The core accepts a start only after it has seen the request low since its own
+reset. A request left high by a core reset in mid-handshake can therefore
+never start the abandoned job again. After its own reset the register side
+reports ``BUSY`` until the core is idle and every handshake is back at rest, so
+the end of a job that ran across a register reset is never reported as the end
+of a later one. Every crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period, with its hold check removed.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers are mux-D scan flops on 17 chains, 16 in the ``clk`` domain and one
+in the ``reg_clk`` domain, so no chain crosses a clock. Flops with an
+asynchronous clear (the reset synchronisers and the handshake outputs) have no
+scan twin in ASAP7 and stay off the chains. Flops are swapped for scan flops
+after the floorplan and stitched by location after the first global placement.
+No chain ends on a synchroniser's first stage.
+
+Datapath register groups are clocked through ``jde_clock_gate`` (ICGx1, test
+enable from ``scan_en``) and load only when their stage advances, so the
+clocks stop at the gates when there is no traffic. This is how idle
+standard-cell power stays within 15% of full load.
+
+Floorplan
+---------
+
+The outline is a rectangle whose north-south height is 1.4 times its width,
+sized for 46% utilization of cells and macros at the floorplan. The banks
+stand in two rows of eight along the north and south edges, where there are
+few pins. Each row is four mirrored pairs whose pin edges face a shared
+channel of 6 to 10 um, so each channel serves two banks and opens toward the
+centre. The centre holds the logic: the jagged-side units (offset, scatter,
+gather, and the two row-bounds memories with their pins toward the offset
+unit) in the west part, the dense-side units (readout, gradient write) in the
+east part, and the arbiter and job control between them. The register block
+sits at the centre of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - west
+     - ``grad_out_`` (north half), ``len_in_``, ``jag_in_`` (south half)
+   * - east
+     - ``grad_in_`` (north half), ``tile_out_`` (south half)
+   * - south
+     - ``reg_``, clocks, resets, ``scan_``
+
+Pins stay off the spans beside the bank rows. Signals route on M1 to M7. The
+grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry the supply
+pins, and a macro grid over each bank. It is fed where the die's M8 straps
+cross the M7 straps, and holds static drop to 3% per rail.
+
+The ``grad_in_`` registers lie in the north-east of the centre, near both
+their present pins and the pins that the ECO gives them on the east half of the
+north edge. Tracks on M5 and M7 over the north-east banks are kept free of the
+densest straps for that move.
+
+Timing budgets at SS
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Room
+   * - ``jag_in_``, ``len_in_`` input (40%)
+     - 375 ps outside
+     - 535 ps for the input buffer, wire and setup (441 ps at the ECO's 50%)
+   * - ``tile_out_`` output (40%)
+     - 375 ps outside
+     - 535 ps for clock-to-output, buffer and wire (441 ps at 50%)
+   * - ``grad_in_`` input, ``grad_out_`` output (45%)
+     - 422 ps outside
+     - 488 ps
+   * - ``reg_`` (40% of 4 ns)
+     - 1600 ps outside
+     - 2372 ps
+   * - bank read to capture register
+     - 240 ps SRAM (derated)
+     - about 640 ps of wire and setup to the channel mouth
+   * - crossings
+     - one ``clk`` period
+     - 910 ps after uncertainty
+
+The bank inputs need 55 ps of derated hold plus uncertainty. The SRAM clock
+pins hang on the register tree after clock-tree synthesis, so that they
+arrive with the bank-port registers that drive them, and the HB delay cells
+are allowed for hold repair. The estimate carries up to five cells on each of
+the 1,184 bank inputs.
+
+Sizing
+------
+
+The lane count (``XBAR_LANES``, 16 or 8) is the only sizing parameter. A lane
+is 512/``XBAR_LANES`` bits. At 8 lanes every length must be a multiple of four
+elements, so rows are word aligned and the lane crossbar moves whole words.
+The first synthesis counts the cells at both lane counts, and the count nearer
+50,000 is chosen. The outline is then fixed from the measured area.
+
+Verification
+------------
+
+The Python reference model (``model/jde_model.py``) gives the outputs of a
+job from its inputs, and the cycle model (``model/bank_model.py``) gives the
+throughput of the bank arbitration. The self-checking testbench (``tb/``) was
+written from the interface document, with its own reference model in
+SystemVerilog. Its workload run measures the throughput figure and gives the
+activity for power, with a full-load window and an idle window.
+
+``throughput_pct`` is 100 times the beats on the busier streaming port of the
+active direction, divided by the cycles from that port's first beat to its
+last, for a 512-sample job with row lengths drawn uniformly from 32 to 128
+elements, sources always valid and sinks always ready. The workload runs such a
+job forward and backward at M of 32, 80 and 128, and reports the lowest of the
+six. The target is 90%.
