@@ -437,30 +437,41 @@ module jde_scatter #(
     end
   end
 
-  // crossbar stage, with a second buffer so that the queue can refuse a pass behind a registered stall
+  // order of each word among the words of the pass that go to the same bank
+  logic [SLOTS-1:0][1:0] slot_rank;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLOTS-1:0] same;
+      logic             two;
+
+      same = '0;
+      two  = 1'b0;
+      for (int earlier = 0; earlier < slot; earlier++) begin
+        same[earlier] = slot_bank[earlier] == slot_bank[slot];
+      end
+      for (int first = 0; first < slot; first++) begin
+        for (int second = first + 1; second < slot; second++) begin
+          two = two || (same[first] && same[second]);
+        end
+      end
+      slot_rank[slot] = two ? 2'd2 : {1'b0, |same};
+    end
+  end
+
+  // crossbar stage, with a second buffer so that the bank queues can refuse a pass behind a registered stall
   logic [1:0]                        crossbar_valid;
   logic                              crossbar_write;
   logic                              crossbar_read;
-  logic [1:0][SLOTS-1:0][63:0]       crossbar_word;
+  logic [1:0][SLOTS-1:0][71:0]       crossbar_request;
   logic [1:0][SLOTS-1:0][3:0]        crossbar_bank;
-  logic [1:0][SLOTS-1:0][7:0]        crossbar_address;
-  logic [1:0][ENTRY_BITS-1:0]        crossbar_end;
-  logic [1:0][QUEUE_WORDS-1:0]       crossbar_range;
+  logic [1:0][SLOTS-1:0][1:0]        crossbar_rank;
+  logic [1:0][SLOTS-1:0]             crossbar_live;
   logic [1:0][5:0]                   crossbar_first_tile;
   logic [1:0][5:0]                   crossbar_last_tile;
-  logic [ENTRY_BITS-1:0]             next_base;
-  logic [QUEUE_WORDS-1:0]            range_d;
-  logic [QUEUE_WORDS-1:0]            queue_write;
   logic                              pass_done;
 
   assign crossbar_full = crossbar_valid[crossbar_write];
-
-  // entries the words of the pass will take, in order from the queue tail
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      range_d[entry] = 6'(ENTRY_BITS'(ENTRY_BITS'(entry) - next_base)) < 6'(live_words);
-    end
-  end
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_crossbar
     logic crossbar_clock;
@@ -475,8 +486,8 @@ module jde_scatter #(
     logic [SLOTS-1:0][63:0]   word;
     logic [SLOTS-1:0][3:0]    bank;
     logic [SLOTS-1:0][7:0]    address;
-    logic [ENTRY_BITS-1:0]    pass_end;
-    logic [QUEUE_WORDS-1:0]   range;
+    logic [SLOTS-1:1][1:0]    rank;
+    logic [SLOTS-1:0]         live;
     logic [5:0]               first_tile;
     logic [5:0]               last_tile;
 
@@ -484,17 +495,26 @@ module jde_scatter #(
       word       <= slot_word;
       bank       <= slot_bank;
       address    <= slot_address;
-      pass_end   <= next_base + ENTRY_BITS'(live_words);
-      range      <= range_d;
+      live       <= slot_live;
       first_tile <= load_first_tile;
       last_tile  <= load_last_tile;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        rank[slot] <= slot_rank[slot];
+      end
     end
 
-    assign crossbar_word[buffer]       = word;
+    always_comb begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        crossbar_request[buffer][slot] = {address[slot], word[slot]};
+      end
+      crossbar_rank[buffer][0] = 2'd0;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        crossbar_rank[buffer][slot] = rank[slot];
+      end
+    end
+
     assign crossbar_bank[buffer]       = bank;
-    assign crossbar_address[buffer]    = address;
-    assign crossbar_end[buffer]        = pass_end;
-    assign crossbar_range[buffer]      = range;
+    assign crossbar_live[buffer]       = live;
     assign crossbar_first_tile[buffer] = first_tile;
     assign crossbar_last_tile[buffer]  = last_tile;
   end
@@ -504,7 +524,6 @@ module jde_scatter #(
       crossbar_valid <= '0;
       crossbar_write <= 1'b0;
       crossbar_read  <= 1'b0;
-      next_base      <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         crossbar_valid[buffer] <= (crossbar_valid[buffer] && !(pass_done && crossbar_read == buffer[0]))
@@ -512,136 +531,163 @@ module jde_scatter #(
       end
       crossbar_write <= crossbar_write ^ crossbar_load;
       crossbar_read  <= crossbar_read ^ pass_done;
-      if (crossbar_load) begin
-        next_base <= next_base + ENTRY_BITS'(live_words);
-      end
     end
   end
 
-  // a pass enters the queue whole, once all of its entries are free
-  logic [ENTRY_BITS-1:0]             queue_tail;
-  logic [QUEUE_WORDS-1:0]            pending;
-  logic                              fits;
-  logic                              slots_free;
-
-  assign pending    = crossbar_range[crossbar_read];
-  assign fits       = &(~pending | ~queue_valid | entry_granted);
-  assign slots_free = {1'b0, crossbar_last_tile[crossbar_read]} < {1'b0, tiles_freed} + 7'd8;
-  assign pass_done  = crossbar_valid[crossbar_read] && fits && slots_free;
-  assign queue_write = pass_done ? pending : '0;
-
-  // request queue
-  logic [QUEUE_WORDS-1:0][63:0]      queue_data;
-  logic [QUEUE_WORDS-1:0][7:0]       queue_address;
-
-  // rotate the words of the pass onto their entries
-  logic [ENTRY_BITS:0][QUEUE_WORDS-1:0][75:0] rotation;
-
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      if (entry < SLOTS) begin
-        rotation[0][entry] = {crossbar_address[crossbar_read][entry], crossbar_bank[crossbar_read][entry],
-                              crossbar_word[crossbar_read][entry]};
-      end else begin
-        rotation[0][entry] = '0;
-      end
-    end
-  end
-
-  for (genvar level = 0; level < ENTRY_BITS; level++) begin : g_rotate
-    for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
-      assign rotation[level+1][entry] = queue_tail[level]
-                                        ? rotation[level][(entry - (1 << level)) & (QUEUE_WORDS - 1)]
-                                        : rotation[level][entry];
-    end
-  end
-
-  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
-    logic entry_clock;
-
-    jde_clock_gate u_entry_gate (
-      .clk      (clk),
-      .enable   (queue_write[entry]),
-      .test_en  (scan_en),
-      .gated_clk(entry_clock)
-    );
-
-    logic [75:0] request;
-
-    always_ff @(posedge entry_clock) begin
-      request <= rotation[ENTRY_BITS][entry];
-    end
-
-    assign {queue_address[entry], queue_bank[entry], queue_data[entry]} = request;
-  end
-
-  // head moves to the oldest entry still waiting
-  logic [QUEUE_WORDS-1:0] waiting;
-  logic [QUEUE_WORDS-1:0] waiting_by_age;
-  logic                   any_waiting;
-  logic [ENTRY_BITS-1:0]  oldest_age;
-  logic [ENTRY_BITS-1:0]  head_next;
-
-  always_comb begin
-    waiting     = queue_valid & ~entry_granted;
-    for (int age = 0; age < QUEUE_WORDS; age++) begin
-      waiting_by_age[age] = waiting[ENTRY_BITS'(queue_head + ENTRY_BITS'(age))];
-    end
-    any_waiting = |waiting;
-    oldest_age  = '0;
-    for (int age = QUEUE_WORDS - 1; age >= 0; age--) begin
-      if (waiting_by_age[age]) begin
-        oldest_age = ENTRY_BITS'(age);
-      end
-    end
-    head_next = any_waiting ? queue_head + oldest_age : queue_tail;
-  end
+  // grants are taken only in forward jobs, and none can come in the first cycle of one
+  logic                   forward;
+  logic [QUEUE_WORDS-1:0] granted;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || job_start) begin
-      queue_valid <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
+    if (!reset_n) begin
+      forward <= 1'b0;
     end else begin
-      queue_valid <= waiting | queue_write;
-      queue_head  <= head_next;
-      if (pass_done) begin
-        queue_tail <= crossbar_end[crossbar_read];
+      forward <= job_forward;
+    end
+  end
+
+  assign granted = forward ? entry_granted : '0;
+
+  // bank queue entry, up to two words a bank a cycle, each bank in row order
+  localparam int SHOWN = QUEUE_WORDS / 16;
+
+  logic [SLOTS-1:0][71:0]  pass_request;
+  logic [SLOTS-1:0][3:0]   pass_bank;
+  logic [SLOTS-1:0][1:0]   pass_rank;
+  logic [SLOTS-1:0]        pass_live;
+  logic                    pass_ready;
+  logic [15:0][1:0]        entered;
+  logic [15:0][SLOTS-1:0]  first_hit;
+  logic [15:0][SLOTS-1:0]  second_hit;
+  logic [15:0]             has_first;
+  logic [15:0]             has_second;
+  logic [15:0]             has_third;
+  logic [15:0]             room_one;
+  logic [15:0]             room_two;
+  logic [15:0]             take_first;
+  logic [15:0]             take_second;
+  logic [15:0]             bank_finished;
+  logic [15:0][71:0]       first_request;
+  logic [15:0][71:0]       second_request;
+  logic                    slots_free;
+
+  assign pass_request = crossbar_request[crossbar_read];
+  assign pass_bank    = crossbar_bank[crossbar_read];
+  assign pass_rank    = crossbar_rank[crossbar_read];
+  assign pass_live    = crossbar_live[crossbar_read];
+  assign slots_free   = {1'b0, crossbar_last_tile[crossbar_read]} < {1'b0, tiles_freed} + 7'd8;
+  assign pass_ready   = crossbar_valid[crossbar_read] && slots_free;
+
+  always_comb begin
+    for (int bank = 0; bank < 16; bank++) begin
+      logic [SLOTS-1:0] third_hit;
+
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic mine;
+
+        mine                   = pass_live[slot] && pass_bank[slot] == 4'(bank);
+        first_hit[bank][slot]  = mine && pass_rank[slot] == entered[bank];
+        second_hit[bank][slot] = mine && pass_rank[slot] == entered[bank] + 2'd1;
+        third_hit[slot]        = mine && pass_rank[slot] == entered[bank] + 2'd2;
+      end
+      has_first[bank]  = |first_hit[bank];
+      has_second[bank] = |second_hit[bank];
+      has_third[bank]  = |third_hit;
+
+      take_first[bank]    = pass_ready && has_first[bank] && room_one[bank];
+      take_second[bank]   = take_first[bank] && has_second[bank] && room_two[bank];
+      bank_finished[bank] = !has_first[bank]
+                            || (take_first[bank] && (!has_second[bank] || (take_second[bank] && !has_third[bank])));
+
+      first_request[bank]  = '0;
+      second_request[bank] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        first_request[bank] = first_request[bank] | ({72{first_hit[bank][slot]}} & pass_request[slot]);
+      end
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        second_request[bank] = second_request[bank] | ({72{second_hit[bank][slot]}} & pass_request[slot]);
       end
     end
   end
 
-  // granted entries to their banks
-  logic [QUEUE_WORDS-1:0][71:0] entry_request;
-  logic [15:0][71:0]            bank_request;
+  assign pass_done = pass_ready && &bank_finished;
 
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      entry_request[entry] = {queue_address[entry], queue_data[entry]};
-    end
+  always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin
-      bank_address[bank]    = bank_request[bank][71:64];
-      bank_write_data[bank] = bank_request[bank][63:0];
+      if (!reset_n || job_start || pass_done) begin
+        entered[bank] <= '0;
+      end else begin
+        entered[bank] <= entered[bank] + 2'(take_first[bank]) + 2'(take_second[bank]);
+      end
     end
   end
 
-  jde_xbar #(
-    .INPUTS (QUEUE_WORDS),
-    .OUTPUTS(16),
-    .WIDTH  (72)
-  ) u_bank_xbar (
-    .in_data     (entry_request),
-    .select      (grant_entry),
-    .select_valid(grant_jagged & {16{job_forward}}),
-    .out_data    (bank_request)
-  );
+  // latency stamp of the pass in the bank queues
+  logic [3:0]  pass_stamp;
+  logic        pass_held;
 
-  // tiles done, from a snapshot of the oldest word still waiting
-  logic       snapshot_queue_busy;
-  logic [2:0] snapshot_queue_slot;
+  // bank queues
+  logic [15:0]        bank_waiting;
+  logic [15:0][2:0]   bank_waiting_slot;
+  logic [15:0]        bank_empty;
+  logic [15:0][71:0]  bank_request;
+  logic [3:0]         latency_clock;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    logic [SHOWN-1:0] shown;
+    logic [SHOWN-1:0] bank_granted;
+
+    for (genvar copy = 0; copy < SHOWN; copy++) begin : g_copy
+      assign queue_valid[bank + 16 * copy] = shown[copy];
+      assign queue_bank[bank + 16 * copy]  = 4'(bank);
+      assign bank_granted[copy]            = granted[bank + 16 * copy];
+    end
+
+    jde_scatter_bank #(
+      .SHOWN(SHOWN)
+    ) u_queue (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .job_start     (job_start),
+      .push_first    (take_first[bank]),
+      .push_second   (take_second[bank]),
+      .first_request (first_request[bank]),
+      .second_request(second_request[bank]),
+      .room_one      (room_one[bank]),
+      .room_two      (room_two[bank]),
+      .shown         (shown),
+      .granted       (bank_granted),
+      .bank_request  (bank_request[bank]),
+      .waiting       (bank_waiting[bank]),
+      .waiting_slot  (bank_waiting_slot[bank]),
+      .empty         (bank_empty[bank]),
+      .check_enable  (job_forward),
+      .latency_clock (latency_clock),
+      .entry_stamp   (pass_stamp),
+      .entry_held    (pass_held)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset_n && forward) begin
+        assert (grant_jagged[bank] == (bank_granted != '0))
+          else $error("scatter: bank %0d grant does not match its entries", bank);
+        assert (!grant_jagged[bank] || grant_entry[bank][3:0] == 4'(bank))
+          else $error("scatter: bank %0d granted another bank's entry", bank);
+      end
+    end
+
+    assign bank_address[bank]    = bank_request[bank][71:64];
+    assign bank_write_data[bank] = bank_request[bank][63:0];
+  end
+
+  assign queue_head = '0;
+
+  // tiles done, a step a cycle while the bank queues hold words
   logic [5:0] snapshot_tile;
   logic [5:0] later_tile;
-  logic [5:0] queue_tile;
+  logic       queue_waiting;
+  logic       queue_hold;
   logic [5:0] done_candidate;
 
   always_comb begin
@@ -656,8 +702,15 @@ module jde_scatter #(
     end else begin
       later_tile = examined_tile;
     end
-    queue_tile     = tiles_done + 6'(3'(snapshot_queue_slot - tiles_done[2:0]));
-    done_candidate = snapshot_queue_busy ? queue_tile : snapshot_tile;
+    queue_waiting = |bank_waiting;
+    queue_hold    = 1'b0;
+    for (int bank = 0; bank < 16; bank++) begin
+      queue_hold = queue_hold || (bank_waiting[bank] && bank_waiting_slot[bank] == tiles_done[2:0]);
+    end
+    done_candidate = snapshot_tile;
+    if (queue_waiting && done_candidate > tiles_done) begin
+      done_candidate = queue_hold ? tiles_done : tiles_done + 6'd1;
+    end
     if (done_candidate > job_tiles) begin
       done_candidate = job_tiles;
     end
@@ -665,31 +718,23 @@ module jde_scatter #(
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
-      snapshot_queue_busy <= 1'b0;
-      snapshot_queue_slot <= '0;
-      snapshot_tile       <= '0;
-      tiles_done          <= '0;
-      done                <= 1'b0;
+      snapshot_tile <= '0;
+      tiles_done    <= '0;
+      done          <= 1'b0;
     end else begin
-      snapshot_queue_busy <= queue_valid[queue_head];
-      snapshot_queue_slot <= queue_address[queue_head][7:5];
-      snapshot_tile       <= crossbar_valid[crossbar_read] ? crossbar_first_tile[crossbar_read] : later_tile;
+      snapshot_tile <= crossbar_valid[crossbar_read] ? crossbar_first_tile[crossbar_read] : later_tile;
       if (done_candidate > tiles_done) begin
         tiles_done <= done_candidate;
       end
-      done <= stream_ended && crossbar_valid == 2'b00 && queue_valid == '0;
+      done <= stream_ended && crossbar_valid == 2'b00 && bank_empty == 16'hffff;
     end
   end
 
   // latency check
-  logic [3:0]                   latency_clock;
   logic [1:0][3:0]              input_stamp;
   logic [1:0]                   input_held;
   logic [1:0][3:0]              crossbar_stamp;
   logic [1:0]                   crossbar_held;
-  logic [QUEUE_WORDS-1:0][3:0]  queue_stamp;
-  logic [QUEUE_WORDS-1:0]       queue_held;
-  logic [QUEUE_WORDS-1:0][1:0]  queue_shown;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -717,30 +762,10 @@ module jde_scatter #(
         crossbar_held[buffer] <= 1'b1;
       end
     end
-    // cycles in which each word has been shown to the arbiter
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      if (queue_write[entry]) begin
-        queue_stamp[entry] <= crossbar_stamp[crossbar_read];
-        queue_held[entry]  <= crossbar_held[crossbar_read];
-        queue_shown[entry] <= 2'd0;
-      end else if (queue_valid[entry] && queue_shown[entry] != 2'd3) begin
-        queue_shown[entry] <= queue_shown[entry] + 2'd1;
-      end
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n && job_forward) begin
-      // a word granted at once after no wait is written six cycles after its beat at most
-      for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-        if (entry_granted[entry] && queue_shown[entry] == 2'd1 && !queue_held[entry]) begin
-          assert (4'(latency_clock + 4'd2 - queue_stamp[entry]) <= 4'd6)
-            else $error("scatter: entry %0d written %0d cycles after its beat", entry,
-                        4'(latency_clock + 4'd2 - queue_stamp[entry]));
-        end
-      end
-    end
-  end
+  assign pass_stamp = crossbar_stamp[crossbar_read];
+  assign pass_held  = crossbar_held[crossbar_read];
 
   // pass checks
   always_ff @(posedge clk) begin
@@ -762,10 +787,6 @@ module jde_scatter #(
           assert (6'(slot_address[slot][4:0]) < 6'(job_max_length[7:2]) + 6'(job_max_length[1]))
             else $error("scatter: word %0d beyond the clipped row", slot_address[slot][4:0]);
         end
-      end
-      if (queue_write != '0) begin
-        assert (queue_write[queue_tail])
-          else $error("scatter: words do not enter at the queue tail");
       end
     end
   end
