@@ -348,8 +348,12 @@ written at any time; a write during a job affects only the next start. A
 start while ``BUSY`` is 1 is refused: it sets ``ERROR.START_BUSY`` and changes
 nothing else.
 
-The three counters are cleared when the core takes a start, count only while
-the job runs, and stop at 2^32-1. They read zero after a core reset.
+The three counters are cleared when the core takes a start, refused jobs
+included, count only while the job runs, and stop at 2^32-1. Beats that a
+drop state takes and discards are not counted. The counters read zero after a
+core reset, and after a register reset until the next accepted start.
+``ERROR.START_BUSY`` is kept when a job ends and cleared by the next accepted
+start. A counter read while the core is in reset returns zero.
 
 Errors
 ~~~~~~
@@ -393,9 +397,9 @@ Errors set sticky bits in ``ERROR`` and never stop a port. A job always ends.
      - ``DATA_LATE``
      - forward: the stream's last beat without ``tlast``; backward: a tile's
        last beat without ``tlast``
-     - the beat is used; after the job's last beat the port takes and drops
-       beats up to and including one with ``tlast``, also after the job has
-       ended
+     - the beat is used; only when the job's last beat lacks ``tlast`` does
+       the port then take and drop beats up to and including one with
+       ``tlast``, also after the job has ended
    * - 6
      - ``NO_BOUNDS``
      - a backward start with no bounds: no forward job has ended since the
@@ -420,9 +424,10 @@ The cut
 ~~~~~~~
 
 In a forward job whose jagged stream ends early at beat b, the cut is at pair
-16(b+1) of the stream. ``CUT`` gives the first sample whose row is not
-complete there, and the element of that row at which the cut falls (0 when the
-beat ends on a row boundary). Every element of that sample from the cut
+16(b+1) of the stream. ``CUT`` gives the first sample with pairs
+that are not complete there, and the element of that row at which the cut
+falls (0 when the beat ends on a row boundary). The element counts along the
+whole row, so it can exceed M. Every element of that sample from the cut
 element on, and every element of the later samples, is sent as zero.
 
 In a backward job whose gradient stream ends early at beat k of tile t,

@@ -13,8 +13,9 @@ Every unit except ``jde_regs`` runs on ``clk``. ``reset_n`` is the output of
 ``jde_reset_sync``: it falls asynchronously with ``rst_n`` and rises on a clock
 edge. Control registers use it as a synchronous reset
 (``always_ff @(posedge clk) if (!reset_n) ...``). Datapath registers have no
-reset. The only flops with an asynchronous reset are the reset synchronisers
-and the handshake outputs, which are built from ``jde_handshake_reg`` so that
+reset. The only flops with an asynchronous reset are the reset synchronisers,
+the handshake outputs and ``reg_rdata``, which are built from
+``jde_handshake_reg`` so that
 they are low from the moment the reset is asserted. Scan flops in ASAP7 have no
 asynchronous reset, so these stay off the scan chains.
 
@@ -143,7 +144,9 @@ bank) and ``entry_granted`` (one bit an entry). In cycle t+1:
 
 ``jde_bank_array`` registers the command of every bank at edge t+2 in the
 bank-port registers at the channel mouths, the SRAM acts at edge t+3, and the
-read data is in ``bank_read_data[b]`` (capture register) in cycle t+4. So data
+read data is in ``bank_read_data[b]`` (capture register) in cycle t+4. The
+capture register of bank b holds that word until the next read of bank b
+returns. So data
 of a read presented in cycle t is available in cycle t+4, for both sides.
 
 Tile slots
@@ -171,8 +174,9 @@ into its bank and reports the forward cut. Its stages are:
    are dropped, and pairs are assembled into words. A word that straddles two
    beats waits for its second half in a one-lane carry. A row whose kept pairs
    end on an even pair gives a word whose upper half is zero.
-3. Request queue: ``QUEUE_WORDS`` words in row order, each with bank, address
-   and data.
+3. Bank queues: one queue of three words a bank, each word with its address
+   and data. A bank takes up to two words a cycle in row order. The arbiter
+   sees a bank's two oldest words in entries b and b+16.
 4. Grant (arbiter), bank register, write.
 
 From the edge at which the input register takes the beat that completes a
@@ -242,15 +246,20 @@ Gather path (``jde_gather``)
 The gather reads rows sample-major. For each sample i below N, once the
 gradient write's ``tiles_done`` passes its tile, it reads the bounds word
 through the row port and queues the read of words w = 0 to ceil(e/4)-1, where
-e is c_i limited by the backward cut. Reads go through a request queue of
-``QUEUE_WORDS`` entries to the arbiter, each tagged with its place in the
-output. Data comes back four cycles after the request, possibly out of order
-between banks. The compaction crossbar (``jde_xbar``) places each word's pairs
-at pairs s_i + 2w and s_i + 2w + 1 of the packed stream. Pairs of row i at or
-beyond e/2 and below w_i are zero, and the last beat is zero beyond S.
+e is c_i limited by the backward cut. The bounds word of sample N-1 is read
+first, for S. The gather queues words per bank in row order. Entry b shows
+bank b's oldest word and entry b+16 its second oldest, with ``queue_head`` at
+0, so the arbiter takes entry b as the older; the word in entry b is held back
+while the older word sits in entry b+16. A read is shown only while its bank
+has room in the return store (three words and the capture register), so each
+bank's words return in row order and need no tag. Each beat is assembled from
+the stores of at most two rows, each turned into place by a ``jde_xbar``.
+Pairs of row i at or beyond e/2 and below w_i are zero, and the last beat is
+zero beyond S.
 
 The output slice and ``grad_out_tready`` are as in the readout. ``tiles_freed``
-counts tiles all of whose reads have been granted. ``done`` rises when the last
+counts tiles all of whose reads have been granted, and goes to T when the last
+beat is taken. ``done`` rises when the last
 beat (ceil(S/16) beats, ``tlast`` on the last) has been taken, or at once when
 S is 0. ``beat_sent`` pulses for each beat taken.
 

@@ -1,5 +1,5 @@
 module chartres_jde #(
-  parameter int XBAR_LANES  = 16,
+  parameter int XBAR_LANES  = 8,
   parameter int QUEUE_WORDS = 32
 ) (
   input  logic         clk,

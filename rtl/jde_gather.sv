@@ -43,7 +43,7 @@ module jde_gather #(
   output logic                             beat_sent
 );
 
-  localparam int STORE_DEPTH = 4;
+  localparam int STORE_DEPTH = 3;
   localparam int ROW_DEPTH   = 4;
 
   logic        finished;
