@@ -124,11 +124,14 @@ In cycle t the column side may present ``column_request`` with
 ``column_address`` (32q + w, the same in every bank). The column side wins
 every bank in its mask, so a presented request is always issued.
 
-In cycle t the jagged side presents its queue: ``queue_valid``,
-``queue_bank`` for each of ``QUEUE_WORDS`` entries, and ``queue_head``, the
-oldest entry. Age runs from the head around the circular index. For each bank
-that the column side does not take, the arbiter grants the oldest valid entry
-that wants it.
+In cycle t the jagged side presents ``queue_valid`` for ``QUEUE_WORDS`` (32)
+entries. Each side keeps a queue for every bank in row order, so a bank's
+oldest word is the one to grant. Entry b (0 to 15) shows bank b's oldest
+word and entry b+16 its second oldest. The arbiter takes entry b as the older,
+so a unit holds entry b back while the older word sits in entry b+16. For each
+bank that the column side does not take, the arbiter grants the older valid
+entry of that bank. Entry b+16 lets a bank take a word in the cycle after a
+grant, while the granted entry is still being removed.
 
 At edge t+1 the arbiter registers ``grant_column``, ``grant_column_address``,
 ``grant_jagged`` (one bit a bank), ``grant_entry`` (the entry granted in each
@@ -247,10 +250,8 @@ The gather reads rows sample-major. For each sample i below N, once the
 gradient write's ``tiles_done`` passes its tile, it reads the bounds word
 through the row port and queues the read of words w = 0 to ceil(e/4)-1, where
 e is c_i limited by the backward cut. The bounds word of sample N-1 is read
-first, for S. The gather queues words per bank in row order. Entry b shows
-bank b's oldest word and entry b+16 its second oldest, with ``queue_head`` at
-0, so the arbiter takes entry b as the older; the word in entry b is held back
-while the older word sits in entry b+16. A read is shown only while its bank
+first, for S. The gather queues words per bank in row order and shows them to the arbiter
+as entries b and b+16. A read is shown only while its bank
 has room in the return store (three words and the capture register), so each
 bank's words return in row order and need no tag. Each beat is assembled from
 the stores of at most two rows, each turned into place by a ``jde_xbar``.

@@ -269,11 +269,7 @@ module chartres_jde #(
 
   // bank arbitration
   logic [QUEUE_WORDS-1:0]            scatter_queue_valid;
-  logic [QUEUE_WORDS-1:0][3:0]       scatter_queue_bank;
-  logic [ENTRY_BITS-1:0]             scatter_queue_head;
   logic [QUEUE_WORDS-1:0]            gather_queue_valid;
-  logic [QUEUE_WORDS-1:0][3:0]       gather_queue_bank;
-  logic [ENTRY_BITS-1:0]             gather_queue_head;
   logic                              readout_column_request;
   logic [15:0]                       readout_column_mask;
   logic [7:0]                        readout_column_address;
@@ -302,8 +298,6 @@ module chartres_jde #(
     .column_mask         (job_backward ? gradient_column_mask : readout_column_mask),
     .column_address      (job_backward ? gradient_column_address : readout_column_address),
     .queue_valid         (job_backward ? gather_queue_valid : scatter_queue_valid),
-    .queue_bank          (job_backward ? gather_queue_bank : scatter_queue_bank),
-    .queue_head          (job_backward ? gather_queue_head : scatter_queue_head),
     .grant_column        (grant_column),
     .grant_column_address(grant_column_address),
     .grant_jagged        (grant_jagged),
@@ -351,8 +345,6 @@ module chartres_jde #(
     .read_valid         (row_read_valid),
     .bounds_data        (bounds_data),
     .queue_valid        (scatter_queue_valid),
-    .queue_bank         (scatter_queue_bank),
-    .queue_head         (scatter_queue_head),
     .grant_jagged       (grant_jagged),
     .grant_entry        (grant_entry),
     .entry_granted      (entry_granted),
@@ -465,8 +457,6 @@ module chartres_jde #(
     .cut_tile           (backward_cut_tile),
     .cut_beat           (backward_cut_beat),
     .queue_valid        (gather_queue_valid),
-    .queue_bank         (gather_queue_bank),
-    .queue_head         (gather_queue_head),
     .grant_jagged       (grant_jagged),
     .grant_entry        (grant_entry),
     .entry_granted      (entry_granted),

@@ -1,5 +1,5 @@
 module jde_arbiter #(
-  parameter int QUEUE_WORDS = 16,
+  parameter int QUEUE_WORDS = 32,
   localparam int ENTRY_BITS = $clog2(QUEUE_WORDS)
 ) (
   input  logic                                   clk,
@@ -10,10 +10,8 @@ module jde_arbiter #(
   input  logic [15:0]                            column_mask,
   input  logic [7:0]                             column_address,
 
-  // jagged side queue, presented in cycle t
+  // jagged side: entry e serves bank e mod 16, and entry b is older than b+16
   input  logic [QUEUE_WORDS-1:0]                 queue_valid,
-  input  logic [QUEUE_WORDS-1:0][3:0]            queue_bank,
-  input  logic [ENTRY_BITS-1:0]                  queue_head,
 
   // grants, registered at edge t+1
   output logic [15:0]                            grant_column,
@@ -23,9 +21,10 @@ module jde_arbiter #(
   output logic [QUEUE_WORDS-1:0]                 entry_granted
 );
 
+  localparam int SHOWN = QUEUE_WORDS / 16;
+
   logic [15:0]                  bank_free;
   logic [QUEUE_WORDS-1:0]       eligible;
-  logic [QUEUE_WORDS-1:0][15:0] entry_bank_hot;
   logic [15:0]                  next_jagged;
   logic [15:0][ENTRY_BITS-1:0]  next_entry;
   logic [QUEUE_WORDS-1:0]       next_granted;
@@ -36,28 +35,18 @@ module jde_arbiter #(
   // entries granted last cycle are still in the queue until the next edge
   assign eligible = queue_valid & ~entry_granted;
 
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      entry_bank_hot[entry] = eligible[entry] ? (16'd1 << queue_bank[entry]) : 16'd0;
-    end
-  end
-
-  // oldest eligible entry for each free bank, searched from the head
+  // oldest eligible entry of each free bank
   always_comb begin
     next_jagged  = '0;
     next_entry   = '0;
     next_granted = '0;
     for (int bank = 0; bank < 16; bank++) begin
-      for (int age = QUEUE_WORDS - 1; age >= 0; age--) begin
-        logic [ENTRY_BITS-1:0] entry;
-        entry = ENTRY_BITS'(queue_head + ENTRY_BITS'(age));
-        if (bank_free[bank] && entry_bank_hot[entry][bank]) begin
+      for (int copy = SHOWN - 1; copy >= 0; copy--) begin
+        if (bank_free[bank] && eligible[bank + 16 * copy]) begin
           next_jagged[bank] = 1'b1;
-          next_entry[bank]  = entry;
+          next_entry[bank]  = ENTRY_BITS'(bank + 16 * copy);
         end
       end
-    end
-    for (int bank = 0; bank < 16; bank++) begin
       if (next_jagged[bank]) begin
         next_granted[next_entry[bank]] = 1'b1;
       end

@@ -29,8 +29,6 @@ module jde_gather #(
   input  logic [5:0]                       cut_beat,
 
   output logic [QUEUE_WORDS-1:0]           queue_valid,
-  output logic [QUEUE_WORDS-1:0][3:0]      queue_bank,
-  output logic [ENTRY_BITS-1:0]            queue_head,
   input  logic [15:0]                      grant_jagged,
   input  logic [15:0][ENTRY_BITS-1:0]      grant_entry,
   input  logic [QUEUE_WORDS-1:0]           entry_granted,
@@ -135,8 +133,6 @@ module jde_gather #(
     .build_rotation  (build_rotation),
     .build_last      (build_last),
     .queue_valid     (queue_valid),
-    .queue_bank      (queue_bank),
-    .queue_head      (queue_head),
     .grant_jagged    (grant_jagged),
     .grant_entry     (grant_entry),
     .entry_granted   (entry_granted),

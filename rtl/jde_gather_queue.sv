@@ -32,8 +32,6 @@ module jde_gather_queue #(
   output logic                             build_last,
 
   output logic [QUEUE_WORDS-1:0]           queue_valid,
-  output logic [QUEUE_WORDS-1:0][3:0]      queue_bank,
-  output logic [ENTRY_BITS-1:0]            queue_head,
   input  logic [15:0][ENTRY_BITS-1:0]      grant_entry,
   input  logic [15:0]                      grant_jagged,
   input  logic [QUEUE_WORDS-1:0]           entry_granted,
@@ -314,12 +312,9 @@ module jde_gather_queue #(
   // arbiter view
   always_comb begin
     for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      queue_bank[entry]  = 4'(entry % 16);
       queue_valid[entry] = entry_shown[entry] && credit_ok[entry % 16];
     end
   end
-
-  assign queue_head = '0;
 
   always @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin

@@ -28,8 +28,6 @@ module jde_scatter #(
   input  logic [1:0][29:0]                bounds_data,
 
   output logic [QUEUE_WORDS-1:0]          queue_valid,
-  output logic [QUEUE_WORDS-1:0][3:0]     queue_bank,
-  output logic [ENTRY_BITS-1:0]           queue_head,
   input  logic [15:0]                     grant_jagged,
   input  logic [15:0][ENTRY_BITS-1:0]     grant_entry,
   input  logic [QUEUE_WORDS-1:0]          entry_granted,
@@ -639,7 +637,6 @@ module jde_scatter #(
 
     for (genvar copy = 0; copy < SHOWN; copy++) begin : g_copy
       assign queue_valid[bank + 16 * copy] = shown[copy];
-      assign queue_bank[bank + 16 * copy]  = 4'(bank);
       assign bank_granted[copy]            = granted[bank + 16 * copy];
     end
 
@@ -680,8 +677,6 @@ module jde_scatter #(
     assign bank_address[bank]    = bank_request[bank][71:64];
     assign bank_write_data[bank] = bank_request[bank][63:0];
   end
-
-  assign queue_head = '0;
 
   // tiles done, a step a cycle while the bank queues hold words
   logic [5:0] snapshot_tile;
