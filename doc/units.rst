@@ -217,8 +217,10 @@ request. The readout rotates it back by w, undoes the skew, zero-fills every
 element at or beyond the sample's effective c, and sends beats 2w and 2w+1
 (only 2w when 2w+1 = M/2).
 
-The output slice is the output register with a second entry behind it.
-``tile_out_tready`` drives the load of the output register directly, which is
+The output slice is the output register with a skid of four beats behind
+it, because about seven beats are in flight from a column's request to the
+sink and the capture registers hold two of them. ``tile_out_tready`` drives
+the load of the output register directly, which is
 the one exception to registered port inputs: an AXI4-Stream master must know
 at each edge whether its beat was taken. Column reads are issued only when the
 beats they give are sure to find room. ``tiles_freed`` counts tiles whose

@@ -122,7 +122,7 @@ module jde_grad_write (
 
   // input register and skid
   logic [1:0][511:0] entry_data;
-  logic [1:0]        entry_early;
+  logic [1:0]        entry_last;
   logic              entry_write;
   logic              entry_read;
   logic [1:0]        entry_count;
@@ -148,7 +148,7 @@ module jde_grad_write (
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic         entry_clock;
     logic [511:0] stored_data;
-    logic         stored_early;
+    logic         stored_last;
 
     jde_clock_gate u_entry_gate (
       .clk      (clk),
@@ -159,11 +159,11 @@ module jde_grad_write (
 
     always_ff @(posedge entry_clock) begin
       stored_data  <= grad_in_tdata;
-      stored_early <= grad_in_tlast & ~input_tile_end;
+      stored_last  <= grad_in_tlast;
     end
 
     assign entry_data[entry]  = stored_data;
-    assign entry_early[entry] = stored_early;
+    assign entry_last[entry]  = stored_last;
   end
 
   jde_handshake_reg u_ready (
@@ -246,7 +246,7 @@ module jde_grad_write (
 
   assign consume_word = consume_beat[5:1];
   assign consume_high = consume_beat[0];
-  assign head_early   = entry_early[entry_read];
+  assign head_early   = entry_last[entry_read] & ~consume_tile_end;
   assign consume      = job_backward & (entry_count != 2'd0) & mask_valid;
   assign column_done  = consume & (consume_high | consume_tile_end | head_early);
 
@@ -295,8 +295,8 @@ module jde_grad_write (
   assign mask_live      = mask_from_next ? next_live : compare_live;
 
   always_comb begin
-    for (int sample = 0; sample < 16; sample++) begin
-      mask_skewed[(job_skew && sample[0]) ? (sample + 8) % 16 : sample] = mask_live[sample];
+    for (int position = 0; position < 16; position++) begin
+      mask_skewed[position] = (job_skew && position[0]) ? mask_live[(position + 8) % 16] : mask_live[position];
     end
   end
 

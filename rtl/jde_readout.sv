@@ -37,6 +37,7 @@ module jde_readout (
   output logic              beat_sent
 );
 
+  // four beats behind the output register, with the two in the capture registers, cover the bank latency at one beat a clock
   localparam int RING_BEATS   = 4;
   localparam int FLIGHT_STEPS = 3;
 
@@ -44,6 +45,8 @@ module jde_readout (
   logic              current_valid;
   logic [15:0][6:0]  current_pairs;
   logic              current_release;
+  logic              next_valid;
+  logic [15:0][6:0]  next_pairs;
 
   jde_readout_bounds u_bounds (
     .clk            (clk),
@@ -65,17 +68,23 @@ module jde_readout (
     .current_release(current_release),
     .current_valid  (current_valid),
     .current_pairs  (current_pairs),
-    .next_valid     (),
-    .next_pairs     ()
+    .next_valid     (next_valid),
+    .next_pairs     (next_pairs)
   );
 
   // column staging
   logic [5:0]  staging_tile;
   logic [4:0]  staging_word;
+  logic [4:0]  ahead_word;
   logic        staging_last;
-  logic [15:0] staging_low;
-  logic [15:0] staging_high;
-  logic [15:0] staging_skewed;
+  logic        live_valid;
+  logic        live_load;
+  logic [15:0] live_low;
+  logic [15:0] live_high;
+  logic [4:0]  compare_word;
+  logic [15:0] compare_low;
+  logic [15:0] compare_high;
+  logic [15:0] live_skewed;
   logic [15:0] staging_mask;
   logic        stage_load;
 
@@ -91,40 +100,78 @@ module jde_readout (
   logic        issue_gap;
   logic [2:0]  committed;
 
-  assign staging_last = staging_word == 5'(job_words - 6'd1);
+  assign stage_load      = current_valid & live_valid & (~stage_valid | issue);
+  assign current_release = stage_load & staging_last;
 
   // a word is live below the kept length, elements 2 and 3 two elements later
+  assign compare_word = live_valid ? ahead_word : staging_word;
+
   always_comb begin
     for (int sample = 0; sample < 16; sample++) begin
       logic above;
       logic level;
-      above                = current_pairs[sample][6:1] > {1'b0, staging_word};
-      level                = current_pairs[sample][6:1] == {1'b0, staging_word};
-      staging_low[sample]  = above | (level & current_pairs[sample][0]);
-      staging_high[sample] = above;
+      above                = current_pairs[sample][6:1] > {1'b0, compare_word};
+      level                = current_pairs[sample][6:1] == {1'b0, compare_word};
+      compare_low[sample]  = above | (level & current_pairs[sample][0]);
+      compare_high[sample] = above;
+    end
+  end
+
+  // live words are found a column ahead, from the next tile's lengths at a tile end
+  assign live_load = stage_load | (~live_valid & current_valid);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      live_valid <= 1'b0;
+    end else if (current_release) begin
+      live_valid <= next_valid;
+    end else if (current_valid) begin
+      live_valid <= 1'b1;
+    end
+  end
+
+  logic live_clock;
+
+  jde_clock_gate u_live_gate (
+    .clk      (clk),
+    .enable   (live_load),
+    .test_en  (scan_en),
+    .gated_clk(live_clock)
+  );
+
+  always_ff @(posedge live_clock) begin
+    for (int sample = 0; sample < 16; sample++) begin
+      if (current_release) begin
+        live_low[sample]  <= next_pairs[sample] != 7'd0;
+        live_high[sample] <= next_pairs[sample][6:1] != 6'd0;
+      end else begin
+        live_low[sample]  <= compare_low[sample];
+        live_high[sample] <= compare_high[sample];
+      end
     end
   end
 
   // the mask is in bank order
   always_comb begin
-    for (int sample = 0; sample < 16; sample++) begin
-      staging_skewed[(job_skew && sample[0]) ? (sample + 8) % 16 : sample] = staging_low[sample];
+    for (int position = 0; position < 16; position++) begin
+      live_skewed[position] = (job_skew && position[0]) ? live_low[(position + 8) % 16] : live_low[position];
     end
   end
 
-  assign staging_mask = 16'({staging_skewed, staging_skewed} >> (5'd16 - {1'b0, staging_word[3:0]}));
-
-  assign stage_load      = current_valid & (~stage_valid | issue);
-  assign current_release = stage_load & staging_last;
+  assign staging_mask = 16'({live_skewed, live_skewed} >> (5'd16 - {1'b0, staging_word[3:0]}));
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       staging_tile <= '0;
       staging_word <= '0;
+      ahead_word   <= 5'd1;
+      staging_last <= 1'b0;
       stage_valid  <= 1'b0;
     end else begin
       if (stage_load) begin
-        staging_word <= staging_last ? 5'd0 : staging_word + 5'd1;
+        staging_word <= staging_last ? 5'd0 : ahead_word;
+        ahead_word   <= staging_last ? 5'd1 : ahead_word + 5'd1;
+        staging_last <= ~staging_last & ({1'b0, ahead_word} == job_words - 6'd1);
       end
       if (current_release) begin
         staging_tile <= staging_tile + 6'd1;
@@ -145,13 +192,13 @@ module jde_readout (
   always_ff @(posedge stage_clock) begin
     stage_address <= {staging_tile[2:0], staging_word};
     stage_mask    <= staging_mask;
-    stage_low     <= staging_low;
-    stage_high    <= staging_high;
+    stage_low     <= live_low;
+    stage_high    <= live_high;
     stage_single  <= staging_last & job_max_length[1];
     stage_last    <= staging_last;
   end
 
-  // column issue, only when both beats are sure to find room
+  // issue only while all older beats fit in the ring and the output register, so no column lands on an unread one
   assign issue          = job_forward & stage_valid & ~issue_gap & (committed <= 3'd5);
   assign column_request = issue;
   assign column_mask    = stage_mask;
@@ -331,6 +378,13 @@ module jde_readout (
 
   assign output_valid_next = output_load | (tile_out_tvalid & ~tile_out_tready);
 
+  // the sink's ready arrives late, so it only selects between next states
+  logic [2:0] count_open;
+  logic [2:0] count_held;
+
+  assign count_open = ring_empty ? 3'd0 : ring_count + 3'(capture_take) - 3'd1;
+  assign count_held = ring_count + 3'(capture_take);
+
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       ring_write <= '0;
@@ -339,7 +393,7 @@ module jde_readout (
     end else begin
       ring_write <= ring_write + 2'(ring_push);
       ring_read  <= ring_read + 2'(ring_pop);
-      ring_count <= ring_count + 3'(ring_push) - 3'(ring_pop);
+      ring_count <= output_open ? count_open : count_held;
     end
   end
 
@@ -397,23 +451,36 @@ module jde_readout (
   );
 
   // beats issued and not yet taken
+  logic [2:0] committed_held;
+
+  assign committed_held = committed + (issue ? (stage_single ? 3'd1 : 3'd2) : 3'd0);
+
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
-      committed  <= '0;
-      tiles_sent <= '0;
+      committed <= '0;
     end else begin
-      committed <= committed + (issue ? (stage_single ? 3'd1 : 3'd2) : 3'd0) - 3'(beat_taken);
-      if (beat_taken && tile_out_tlast) begin
-        tiles_sent <= tiles_sent + 6'd1;
-      end
+      committed <= beat_taken ? committed_held - 3'd1 : committed_held;
     end
   end
+
+  // tiles are counted a cycle after their last beat is taken
+  logic last_sent;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_sent <= 1'b0;
+      last_sent <= 1'b0;
     end else begin
       beat_sent <= beat_taken;
+      last_sent <= beat_taken & tile_out_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      tiles_sent <= '0;
+    end else if (last_sent) begin
+      tiles_sent <= tiles_sent + 6'd1;
     end
   end
 

@@ -38,12 +38,12 @@ module jde_readout_bounds (
   logic [1:0]            step_advance;
   logic [1:0]            step_last;
 
-  logic [1:0]            early_valid;
-  logic [1:0]            early_skip;
-  logic [1:0]            early_equal;
-  logic [1:0]            late_valid;
-  logic [1:0]            late_skip;
-  logic [1:0]            late_equal;
+  logic [1:0]            granted_valid;
+  logic [1:0]            granted_skip;
+  logic [1:0]            granted_equal;
+  logic [1:0]            returning_valid;
+  logic [1:0]            returning_skip;
+  logic [1:0]            returning_equal;
   logic [1:0]            land_valid;
   logic [1:0]            land_skip;
   logic [1:0]            land_equal;
@@ -53,6 +53,7 @@ module jde_readout_bounds (
   logic [1:0][7:0][6:0]  fill_pairs;
   logic [1:0][3:0]       fill_count;
   logic                  fill_complete;
+  logic                  fill_idle;
   logic                  next_load;
   logic                  current_load;
 
@@ -60,10 +61,12 @@ module jde_readout_bounds (
   assign sample_limit[0] = 9'((job_samples + 10'd1) >> 1);
   assign sample_limit[1] = 9'(job_samples >> 1);
 
-  // the next tile starts as the last steps advance
+  // start the next tile as the last steps advance, once its lengths are sure to land in an empty fill buffer
+  assign fill_idle = ~|fill_count & ~|granted_valid & ~|returning_valid & ~|land_valid;
+
   assign fetch_start = job_active
                      & ~|(step_active & ~(step_advance & step_last))
-                     & ~next_valid
+                     & (~next_valid | fill_idle)
                      & (fetch_tile < job_tiles)
                      & ({1'b0, fetch_tile} < tiles_ready);
 
@@ -83,21 +86,30 @@ module jde_readout_bounds (
 
   // requests, one memory each
   for (genvar memory = 0; memory < 2; memory++) begin : g_memory
-    logic [4:0] setup_tile;
-    logic [2:0] setup_index;
-    logic [7:0] setup_address;
-    logic [9:0] setup_sample;
-    logic       setup_after;
+    logic [7:0] start_address;
+    logic [9:0] start_sample;
+    logic       start_skip;
+    logic       start_equal;
+    logic [2:0] advance_index;
+    logic [7:0] advance_address;
+    logic [9:0] advance_sample;
+    logic       advance_skip;
+    logic       advance_equal;
 
     assign step_last[memory]    = step_index[memory] == 3'd7;
     assign step_advance[memory] = job_active & step_active[memory] & (step_skip[memory] | read_grant[memory]);
     assign read_enable[memory]  = job_active & step_active[memory] & ~step_skip[memory];
 
-    assign setup_tile    = fetch_start ? fetch_tile[4:0] : request_tile;
-    assign setup_index   = fetch_start ? 3'd0 : step_index[memory] + 3'd1;
-    assign setup_address = {setup_tile, setup_index};
-    assign setup_sample  = {1'b0, setup_tile, setup_index, 1'(memory)};
-    assign setup_after   = cut_valid & (setup_sample > cut_sample);
+    // both next steps are prepared, the grant picks one
+    assign start_address   = {fetch_tile[4:0], 3'd0};
+    assign start_sample    = {1'b0, start_address, 1'(memory)};
+    assign start_skip      = ({1'b0, start_address} >= sample_limit[memory]) | (cut_valid & (start_sample > cut_sample));
+    assign start_equal     = cut_valid & (start_sample == cut_sample);
+    assign advance_index   = step_index[memory] + 3'd1;
+    assign advance_address = {request_tile, advance_index};
+    assign advance_sample  = {1'b0, advance_address, 1'(memory)};
+    assign advance_skip    = ({1'b0, advance_address} >= sample_limit[memory]) | (cut_valid & (advance_sample > cut_sample));
+    assign advance_equal   = cut_valid & (advance_sample == cut_sample);
 
     always_ff @(posedge clk) begin
       if (!reset_n || job_start) begin
@@ -110,38 +122,43 @@ module jde_readout_bounds (
     end
 
     always_ff @(posedge clk) begin
-      if (fetch_start || step_advance[memory]) begin
-        step_index[memory]   <= setup_index;
-        read_address[memory] <= setup_address;
-        step_skip[memory]    <= ({1'b0, setup_address} >= sample_limit[memory]) | setup_after;
-        step_equal[memory]   <= cut_valid & (setup_sample == cut_sample);
+      if (fetch_start) begin
+        step_index[memory]   <= 3'd0;
+        read_address[memory] <= start_address;
+        step_skip[memory]    <= start_skip;
+        step_equal[memory]   <= start_equal;
+      end else if (step_advance[memory]) begin
+        step_index[memory]   <= advance_index;
+        read_address[memory] <= advance_address;
+        step_skip[memory]    <= advance_skip;
+        step_equal[memory]   <= advance_equal;
       end
     end
 
-    // returns two cycles after the grant
+    // words return two cycles after the grant
     always_ff @(posedge clk) begin
       if (!reset_n || job_start) begin
-        early_valid[memory] <= 1'b0;
-        late_valid[memory]  <= 1'b0;
+        granted_valid[memory] <= 1'b0;
+        returning_valid[memory]  <= 1'b0;
         land_valid[memory]  <= 1'b0;
       end else begin
-        early_valid[memory] <= step_advance[memory];
-        late_valid[memory]  <= early_valid[memory];
-        land_valid[memory]  <= late_valid[memory];
+        granted_valid[memory] <= step_advance[memory];
+        returning_valid[memory]  <= granted_valid[memory];
+        land_valid[memory]  <= returning_valid[memory];
       end
     end
 
     always_ff @(posedge clk) begin
-      early_skip[memory]  <= step_skip[memory];
-      early_equal[memory] <= step_equal[memory];
-      late_skip[memory]   <= early_skip[memory];
-      late_equal[memory]  <= early_equal[memory];
-      land_skip[memory]   <= late_skip[memory];
-      land_equal[memory]  <= late_equal[memory];
+      granted_skip[memory]  <= step_skip[memory];
+      granted_equal[memory] <= step_equal[memory];
+      returning_skip[memory]   <= granted_skip[memory];
+      returning_equal[memory]  <= granted_equal[memory];
+      land_skip[memory]   <= returning_skip[memory];
+      land_equal[memory]  <= returning_equal[memory];
     end
 
     always_ff @(posedge clk) begin
-      if (late_valid[memory] && !late_skip[memory]) begin
+      if (returning_valid[memory] && !returning_skip[memory]) begin
         land_length[memory] <= bounds_data[memory][7:0];
       end
     end
@@ -183,17 +200,15 @@ module jde_readout_bounds (
       end
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (reset_n && late_valid[memory] && !late_skip[memory]) begin
+      if (reset_n && returning_valid[memory] && !returning_skip[memory]) begin
         assert (read_valid[memory])
           else $error("bounds word missing on memory %0d", memory);
       end
     end
-`endif
   end
 
-  // hand-over from fill to next to current
+  // fill, next and current
   assign fill_complete = (fill_count[0] == 4'd8) & (fill_count[1] == 4'd8);
   assign current_load  = next_valid & (~current_valid | current_release);
   assign next_load     = fill_complete & (~next_valid | current_load);
