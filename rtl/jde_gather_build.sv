@@ -510,7 +510,9 @@ module jde_gather_build #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (!reset_n) begin
+      grad_out_tlast <= 1'b0;
+    end else if (out_load) begin
       grad_out_tlast <= skid_full ? skid_last : plan_closes;
     end
     if (skid_load) begin

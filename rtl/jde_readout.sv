@@ -440,7 +440,15 @@ module jde_readout (
 
   always_ff @(posedge output_clock) begin
     tile_out_tdata <= output_data;
-    tile_out_tlast <= output_last;
+  end
+
+  // a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tile_out_tlast <= 1'b0;
+    end else if (output_load) begin
+      tile_out_tlast <= output_last;
+    end
   end
 
   jde_handshake_reg u_valid (
