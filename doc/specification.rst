@@ -84,21 +84,25 @@ Arbitration
 
 The column side presents at most one column a cycle, with the mask of banks
 that hold live words, and wins every bank in its mask. The jagged side keeps a
-circular queue of ``QUEUE_WORDS`` words in row order. For every bank that the
-column side leaves free, the arbiter grants the oldest queued word that wants
-it. A row boundary therefore costs only the words that collide, and the words
-behind a collision do not wait for it. The grant is computed in one cycle from
+queue for every bank in row order, so the oldest word of a bank is the head of
+its queue, and shows the arbiter each bank's two oldest words. For every bank
+that the column side leaves free, the arbiter grants the older of them. A row
+boundary therefore costs only the words that collide, and the words behind a
+collision do not wait for it. The grant is computed in one cycle from
 registered requests and is registered. Read data returns four cycles after the
 request, through the bank-port registers at the channel mouths and the capture
-registers. The gather keeps each read's place in the output, because words can
-return out of order between banks.
+registers. The scatter's bank queues hold three words and take up to two a
+cycle. The gather shows a read only while its bank has room in a return store
+of three words and the capture register, so each bank's words come back in
+row order and are put back in stream order by the compaction crossbar.
 
-The choice of K, the queue depth and the grant policy rest on the cycle model
-(see Throughput). The queue holds 32 words and K is 9 for every M. A queue of
-16 words reached only 71% on the workload at M = 80, because a queue entry is
-held for two cycles after its grant and the jagged side receives its grants in
-bursts between columns. The plan's rule of K = 1 outside ceil(M/4) mod 16 of 5
-to 12 gave 90.8% against 93.4% for K = 9 at 32 words.
+The structure, K and the queue depths rest on the cycle model (see
+Throughput), which gives 97.1% on the workload at 8 lanes. K is 9 for every M.
+A circular queue of 16 words in row order reached only 71% at M = 80, because a
+queue entry is held for two cycles after its grant and the jagged side
+receives its grants in bursts between columns, and one of 32 words reached
+93.4% at the cost of a 32:1 word select in every bank (runs, Queue structure).
+With one write a bank a cycle the bank queues reach only 90.9%.
 
 Tile slots
 ~~~~~~~~~~

@@ -69,9 +69,9 @@ tile slot q = t mod 8, bank (sigma(s) + w) mod 16, address 32q + w, where
 sigma(s) = K s mod 16. With K = 9, sigma(s) = s for even s and s + 8 mod 16
 for odd s. Element 4w+e is in bits 16e+15:16e of the word.
 
-``jde_ctrl`` sets K = 9 for every M. The cycle model (Specification,
-Throughput) shows K = 9 at or above K = 1 on the workload at a queue of 32
-words; ``job_skew`` keeps both mappings so that K = 1 can be measured.
+``jde_ctrl`` sets K = 9 for every M, which the cycle model (Specification,
+Throughput) shows at or above K = 1 on the workload. ``job_skew`` keeps both
+mappings so that K = 1 can be measured.
 
 Row-bounds memories (``jde_offset``)
 ------------------------------------

@@ -173,8 +173,35 @@ def test_skew_rule():
 
 
 def test_bank_model_clean_case():
-    settings = bank_model.Settings(queue_words=16, skew=1)
+    settings = bank_model.Settings(structure="circular", queue_words=16, skew=1)
     result = bank_model.run("forward", np.full(512, 34), 128, settings)
     assert result.port == "tile_out"
     assert result.throughput_pct == 100.0
     assert result.peak_queue <= 16
+
+
+def test_bank_queues_grant_in_row_order():
+    queues = bank_model.BankQueues(3)
+    for tag, bank in enumerate((2, 2, 5, 2)):
+        queues.push(bank, tag)
+    assert queues.room(2, 0) == 0
+    assert queues.arbitrate(0, 1 << 5) == [0]
+    assert queues.arbitrate(1, 0) == [1, 2]
+
+    # a word granted in cycle 1 holds its place through cycle 1
+    assert queues.room(2, 1) == 1
+    assert queues.room(2, 2) == 2
+    assert queues.arbitrate(2, 0) == [3]
+
+
+def test_bank_model_workload_rows():
+    lengths = bank_model.random_lengths(1, lanes=8)
+    assert set(np.unique(lengths % 4)) == {0}
+    forward_result = bank_model.run("forward", lengths, 80, bank_model.Settings())
+    backward_result = bank_model.run("backward", lengths, 80, bank_model.Settings())
+    assert forward_result.peak_queue == 3
+    assert backward_result.peak_queue <= 4
+    assert forward_result.throughput_pct >= 90.0
+    assert backward_result.throughput_pct >= 90.0
+    one_write = bank_model.run("forward", lengths, 80, bank_model.Settings(write_ports=1))
+    assert one_write.throughput_pct < forward_result.throughput_pct
