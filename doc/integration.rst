@@ -1,0 +1,97 @@
+Integration notes
+=================
+
+Chartres-JDE is delivered as a hard macro, ``chartres_jde``, placed 32 times
+on the die between the embedding lookup to the west and the matrix engines to
+the east. This note gives what the top level needs to place, connect, time and
+power it.
+
+Outline and pins
+----------------
+
+The outline is a rectangle whose north-south height is 1.4 times its width,
+fixed at RTL freeze from the measured area at 46% utilization. The placed run
+``pnr8`` gives a die of 203.4 x 284.9 um. Signal pins are on M4 and M5 of the
+edges below, grouped by prefix. Pins stay off the spans beside the bank rows
+at the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Neighbour
+   * - west
+     - ``grad_out_`` (north half), ``len_in_``, ``jag_in_`` (south half)
+     - embedding lookup
+   * - east
+     - ``grad_in_`` (north half), ``tile_out_`` (south half)
+     - matrix engines
+   * - south
+     - ``reg_``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_``
+     - register network, clocks, test
+
+The top-level revision that awaits the matrix-engine owner moves ``grad_in_``
+to the east half of the north edge. The ``grad_in_`` port registers are placed
+in the north-east of the block so that both pin sets are close to them.
+
+Clocks and resets
+-----------------
+
+``clk`` is the HBM3E controller clock, 0.938 ns. ``reg_clk`` is 4.0 ns and
+asynchronous to it. In scan shift both run at 10 ns. Every port budget counts
+from the mean clock arrival at the block's port registers, so the top level
+must balance its clock to the block's clock pin with the latency that the
+block's timing views give. ``rst_n`` and ``reg_rst_n`` are asynchronous,
+active low, and each is released inside the block through two flops.
+
+Port timing
+-----------
+
+Each input goes straight to a register and each output comes straight from
+one, with a buffer at the pin, so the top level owns the rest of each budget.
+The two output-side ``tready`` inputs (``tile_out_tready``,
+``grad_out_tready``) are the exception: each drives the load of its output
+register through a short buffer tree. The outside share of the period is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside share
+   * - ``jag_in_``, ``len_in_``, ``tile_out_``
+     - 40% (50% for ``jag_in_`` and ``tile_out_`` after the top-level revision)
+   * - ``grad_out_``, ``grad_in_``
+     - 45%
+   * - ``reg_``
+     - 40% of 4 ns
+   * - clocks, resets and scan ports
+     - 40%
+
+The block expects its inputs driven by a ``BUFx4_ASAP7_75t_R`` and its outputs
+to drive 10 fF.
+
+Power
+-----
+
+The block's supply pins are M7 straps of ``VDD`` and ``VSS``. The top level
+feeds them where its M8 straps cross them. The static drop allowed inside the
+block is 3% per rail, counted at the SRAMs' stated power (1.5 mW for each
+256x64 bank and 0.8 mW for each 256x32 memory), so the top level's own drop
+comes on top of it.
+
+Test
+----
+
+Scan is mux-D with 17 chains: chains 0 to 15 on ``clk`` and chain 16 on
+``reg_clk``. Hold ``scan_en`` low in functional operation. The clock gates
+open when ``scan_en`` is high. ASAP7's scan flops have only an inverted
+output, so each chain inverts once per flop; the chain lengths are in the
+flow's scan report.
+
+Views
+-----
+
+The hand-off views are the GDS, LEF, Liberty at SS, TT and FF, the netlist,
+SPEF and the SDC of each mode, built by ``make`` from the final database. They
+are not built yet: the design has been taken through placement only.
