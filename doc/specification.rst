@@ -305,3 +305,32 @@ last, for a 512-sample job with row lengths drawn uniformly from 32 to 128
 elements, sources always valid and sinks always ready. The workload runs such a
 job forward and backward at M of 32, 80 and 128, and reports the lowest of the
 six. The target is 90%.
+
+The sign-off mutant check passes its bars. Four survivors of the default draw
+and one of ``--seed 2`` change no behaviour at the ports, so no test can catch
+them, and they are listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - ``granted_valid`` in the length prefetch loses its reset
+     - the reset synchroniser holds reset for two edges, and the flag is
+       cleared by the first
+   * - bit 9 of a queued sample number in the scatter's bounds prefetch stuck
+       at 0
+     - only samples below N, at most 512, enter that queue
+   * - ``bounds_valid`` not cleared at a forward start
+     - a forward job always ends by setting it again, and no descriptor is
+       checked while a job runs
+   * - ``job_samples`` loaded in every cycle but the acceptance
+     - the descriptor is static from the start write to the acceptance and is
+       not used between jobs
+   * - a bit of the gradient write's live-word mask stuck at 1 (seed 2)
+     - it writes extra words past c, which the gather never reads
+
+One kill depends on the seed: the long-row jobs of ``test=random`` catch a
+bank-queue room compare in seven of ten seeds, and the committed seed is one
+of those.
+
