@@ -1,0 +1,202 @@
+DESIGN      := chartres_jde
+ifndef XBAR_LANES
+XBAR_LANES  := $(shell sed -n "s/.*parameter int XBAR_LANES *= *\([0-9]*\).*/\1/p" rtl/$(DESIGN).sv)
+endif
+THREADS     ?= 4
+PLACE_THREADS ?= 8
+RUN         ?= main
+PYTHON      ?= python3
+
+BUILD       := build
+SYNTH_DIR   ?= $(BUILD)/synth
+PNR_DIR     ?= $(BUILD)/pnr/$(RUN)
+EQUIV_DIR   ?= $(BUILD)/equiv
+SIGNOFF_DIR ?= $(BUILD)/signoff
+EQUIV_SECONDS ?= 900
+
+CONFIG      := signoff/$(DESIGN).toml
+RTL_FILES   := $(shell $(PYTHON) -c 'import glob, json; \
+  print(" ".join(sorted(name for pattern in json.load(open("design.json"))["files"] for name in glob.glob(pattern))))')
+FUNC_SDC    := flow/constraints/func.sdc
+SHIFT_SDC   := flow/constraints/shift.sdc
+FLOW_SDC    := flow/constraints/flow.sdc
+SDC_FILES   := $(wildcard flow/constraints/*.sdc)
+
+# platform
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS      := R L SL
+cell_libs = $(foreach tag,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(tag)VT_$(1)_nldm_*.lib*))))
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+LIB_SLOW     := $(call cell_libs,SS) $(MACRO_LIBS)
+LIB_TYPICAL  := $(call cell_libs,TT) $(MACRO_LIBS)
+LIB_FAST     := $(call cell_libs,FF) $(MACRO_LIBS)
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+export DESIGN XBAR_LANES PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES
+
+include tools/tools.mk
+
+STAMP := $(PYTHON) scripts/stamp.py
+
+.DELETE_ON_ERROR:
+.PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
+  clean FORCE \
+  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail
+
+all: place
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) design.json \
+	  --settings "$(XBAR_LANES) $(LIB_SLOW)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	  $(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+# both lane counts, for the choice of XBAR_LANES
+lanes:
+	$(MAKE) synth XBAR_LANES=16 SYNTH_DIR=$(BUILD)/synth/lanes16
+	$(MAKE) synth XBAR_LANES=8 SYNTH_DIR=$(BUILD)/synth/lanes8
+
+# placement and routing
+# each stage runs flow/STAGE.tcl, which finds its inputs in the environment:
+#   NETLIST      synthesized netlist
+#   SDC          constraints of the flow, scan_en free
+#   FUNC_SDC, SHIFT_SDC  the sign-off modes, for reports
+#   IN           database of the stage before (empty for the floorplan)
+#   OUT          folder of the run, where the stage writes STAGE.odb and STAGE.def
+#                (place and final also write STAGE.v)
+#   THREADS      threads to use
+# together with DESIGN, PLATFORM_DIR, LIB_SLOW, LIB_TYPICAL, LIB_FAST, TECH_LEF,
+# CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
+STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
+FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+
+# a stage, the stage before it and its threads
+define stage
+$(1): $$(PNR_DIR)/$(1).odb
+
+$$(PNR_DIR)/$(1).sha256: $$(if $(2),$$(PNR_DIR)/$(2).odb,$$(SYNTH_NETLIST)) $$(FLOW_SCRIPTS) $$(SDC_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) tools/tools.mk --settings "$(3)"
+
+$$(PNR_DIR)/$(1).odb: $$(PNR_DIR)/$(1).sha256
+	$$(STAGE_ENV) IN=$$(if $(2),$$(PNR_DIR)/$(2).odb) THREADS=$(3) $$(call run_stage,$(1),$(3)) \
+	  > $$(PNR_DIR)/$(1).log 2>&1 || { tail -20 $$(PNR_DIR)/$(1).log; exit 1; }
+
+$$(PNR_DIR)/$(1).def $$(PNR_DIR)/$(1).v: $$(PNR_DIR)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,,$(THREADS)))
+$(eval $(call stage,place,floorplan,$(PLACE_THREADS)))
+$(eval $(call stage,cts,place,$(THREADS)))
+$(eval $(call stage,route,cts,$(THREADS)))
+$(eval $(call stage,final,route,$(THREADS)))
+
+# the layout's GDS, merged with the cells' own
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/gds.sha256: $(PNR_DIR)/final.def flow/gds.py FORCE
+	@$(STAMP) $@ $(PNR_DIR)/final.def flow/gds.py
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/final.def GDS_FILE=$@ \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
+# equivalence
+# the placed netlist is proved against the synthesized one, which is proved
+# against the RTL, because a direct proof of the placed netlist runs out of time
+equiv: $(EQUIV_DIR)/synth/passed
+equiv-place: $(EQUIV_DIR)/synth/passed $(EQUIV_DIR)/place/passed
+
+$(EQUIV_DIR)/synth.sha256: $(SYNTH_NETLIST) $(RTL_FILES) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk --settings "$(XBAR_LANES)"
+
+$(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth.sha256
+	$(call rtl_equivalence,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth)
+	@touch $@
+
+$(EQUIV_DIR)/place.sha256: $(SYNTH_NETLIST) $(PNR_DIR)/place.v FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(PNR_DIR)/place.v tools/tools.mk
+
+$(EQUIV_DIR)/place/passed: $(EQUIV_DIR)/place.sha256
+	$(call netlist_equivalence,$(SYNTH_NETLIST),$(PNR_DIR)/place.v,$(EQUIV_DIR)/place)
+	@touch $@
+
+# simulation of the testbench on the RTL
+BENCH_TOP   := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TEST        ?= workload
+SEED        ?= 1
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' -v $(CELL_MODELS) $(wildcard tb/models/*.sv) $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,+test=$(TEST)) > $(BUILD)/sim/$(TEST).log 2>&1 \
+	  && tail -1 $(BUILD)/sim/$(TEST).log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(BUILD)/sim/$(TEST).log; exit 1; }
+	@tail -1 $(BUILD)/sim/$(TEST).log
+
+# sign-off
+early: $(PNR_DIR)/place.def
+	signoff run $(CONFIG) --early $< --out $(SIGNOFF_DIR)/early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	signoff run $(CONFIG) -D run=$(RUN)
+
+# own checks of the layout and the RTL
+CHECK_ENV = SIMULATOR='$(check_simulator)'
+
+check-floorplan: $(PNR_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)
+
+check-utilization: $(PNR_DIR)/floorplan.odb
+	$(PYTHON) scripts/check_utilization.py $(PNR_DIR)
+
+check-slvt: $(PNR_DIR)/place.def
+	$(PYTHON) scripts/check_slvt.py $<
+
+check-scan: $(PNR_DIR)/place.odb
+	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR)
+
+check-reset:
+	$(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py
+
+checks: check-floorplan check-utilization check-slvt check-scan check-reset
+
+# each check fails on its broken case
+checks-fail:
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad
+	! $(PYTHON) scripts/check_utilization.py tests/cases/utilization_bad
+	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_bad/netlist.v
+	! $(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py tests/cases/scan_chains_bad
+	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
+
+# model
+test:
+	$(PYTHON) -m pytest -q tests
+
+# continuous integration
+ci: bench test place equiv-place early checks checks-fail
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)
+
+FORCE:
