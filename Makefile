@@ -46,7 +46,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .DELETE_ON_ERROR:
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
-  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail
+  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality
 
 all: place
 
@@ -158,6 +158,10 @@ early: $(PNR_DIR)/place.def
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
+# mutants and coverage of the testbench
+bench-quality:
+	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/quality
+
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	signoff run $(CONFIG) -D run=$(RUN)
 
@@ -194,7 +198,7 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 # continuous integration
-ci: bench test place equiv-place early checks checks-fail
+ci: bench bench-quality test place equiv-place early checks checks-fail
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)
