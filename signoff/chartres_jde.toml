@@ -147,3 +147,11 @@ from = [
   "u_ctrl.counter_value",
 ]
 reason = "completion bits, cut and counter snapshot, held static while the synchronised completion request or counter acknowledge is high"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+         "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+         "reg_wdata[30]"]
+reason = "no register of the map has a field in these bits, so writes to them are ignored"
