@@ -4,6 +4,7 @@ XBAR_LANES  := $(shell sed -n "s/.*parameter int XBAR_LANES *= *\([0-9]*\).*/\1/
 endif
 THREADS     ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 RUN         ?= main
 PYTHON      ?= python3
 
@@ -27,8 +28,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS      := R L SL
+# one issue a group, since the fast SIMPLE_RVT view lies there under two names
 cell_libs = $(foreach tag,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-  $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(tag)VT_$(1)_nldm_*.lib*))))
+  $(firstword $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(tag)VT_$(1)_nldm_*.lib*)))))
 MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 LIB_SLOW     := $(call cell_libs,SS) $(MACRO_LIBS)
 LIB_TYPICAL  := $(call cell_libs,TT) $(MACRO_LIBS)
@@ -100,7 +102,7 @@ endef
 $(eval $(call stage,floorplan,,$(THREADS)))
 $(eval $(call stage,place,floorplan,$(PLACE_THREADS)))
 $(eval $(call stage,cts,place,$(THREADS)))
-$(eval $(call stage,route,cts,$(THREADS)))
+$(eval $(call stage,route,cts,$(ROUTE_THREADS)))
 $(eval $(call stage,final,route,$(THREADS)))
 
 # the layout's GDS, merged with the cells' own

@@ -119,9 +119,13 @@ set memory_height [expr {double([[[lindex $memories 0] getMaster] getHeight]) / 
 set memory_inset [setting MEMORY_INSET 30.0]
 set memory_x [snap [expr {$core_left + $memory_inset}] $site_width $core_left]
 set memory_y [snap [expr {$core_bottom + $core_height / 2.0 - $memory_height}] $pin_track]
+# the two stand 6 um apart, because abutted the upper one's lowest pin
+# is 48 nm from the lower one's obstruction, which no route can clear, and a
+# narrower gap draws the east-west wires of M4 into it
+set memory_gap [expr {125 * $pin_track}]
 foreach memory $memories {
   place_macro -macro_name [$memory getName] -location [list $memory_x $memory_y] -orientation R0 -exact
-  set memory_y [expr {$memory_y + $memory_height}]
+  set memory_y [expr {$memory_y + $memory_height + $memory_gap}]
 }
 
 # halos

@@ -93,8 +93,10 @@ foreach group {grad_out len_in jag_in grad_in tile_out} {
   foreach inst $members {
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
   }
-  set bottom [expr {max([$core yMin], [tcl::mathfunc::min {*}$low] - round(2.0 * $dbu))}]
-  set top [expr {min([$core yMax], [tcl::mathfunc::max {*}$high] + round(2.0 * $dbu))}]
+  # a strip ends at its own pins, since one reaching past them would overlap
+  # the next group's strip and leave cells in two regions
+  set bottom [expr {max([$core yMin], [tcl::mathfunc::min {*}$low])}]
+  set top [expr {min([$core yMax], [tcl::mathfunc::max {*}$high])}]
   set depth [expr {round(max(4.0, $area / $strip_density / (double($top - $bottom) / $dbu)) * $dbu)}]
   if {[string match *left* [dict get $regions $group]]} {
     set left [$core xMin]

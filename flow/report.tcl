@@ -1,0 +1,103 @@
+# slack at each corner, functional mode with scan_en low and shift with it high
+proc report_modes {stage} {
+  global report_dir corners
+  set summary [open $report_dir/${stage}_summary.rpt w]
+  puts $summary [format "%-6s %-6s %12s %12s %12s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
+  foreach mode {func shift} value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach corner $corners {
+      set scene [sta::find_scene $corner]
+      set figures {}
+      foreach side {max min} {
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+        lappend figures [format %.1f $worst] [format %.1f $total]
+      }
+      puts $summary [format "%-6s %-6s %12s %12s %12s %12s" $mode $corner {*}$figures]
+      if {$mode eq "func"} {
+        report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+          -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_setup_${corner}.rpt
+      }
+      report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_hold_${mode}_${corner}.rpt
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  close $summary
+  tee -file $report_dir/${stage}_summary.rpt -append report_design_area
+  puts [read [set handle [open $report_dir/${stage}_summary.rpt]]]
+  close $handle
+}
+
+proc report_clocks {stage} {
+  global report_dir
+  set_case_analysis 0 [get_ports scan_en]
+  set file $report_dir/${stage}_clocks.rpt
+  file delete $file
+  tee -file $file -append {report_clock_skew -digits 1}
+  tee -file $file -append {report_clock_skew -hold -digits 1}
+  tee -file $file -append {report_clock_latency -digits 1}
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc report_limits {stage} {
+  global report_dir
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
+}
+
+# hold cells by the pins they lead to
+# the repair names its cells hold*, so a chain of them is walked back from
+# each pin that it feeds
+proc report_hold_cells {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  set counts [dict create memory 0 scan 0 data 0 other 0]
+  set memory_pins 0
+  set seen {}
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr total
+    }
+    set macro [[$inst getMaster] isBlock]
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set name [[$pin getMTerm] getName]
+      if {$macro && $name ne "clk"} {
+        incr memory_pins
+        set kind memory
+      } elseif {$name eq "SI"} {
+        set kind scan
+      } elseif {$name eq "D"} {
+        set kind data
+      } else {
+        set kind other
+      }
+      set net [$pin getNet]
+      while {[set driver [driver_of $net]] ne ""} {
+        set cell [$driver getInst]
+        if {![string match hold* [$cell getName]] || [dict exists $seen [$cell getName]]} {
+          break
+        }
+        dict set seen [$cell getName] 1
+        dict incr counts $kind
+        set input [pass_through $cell]
+        if {$input eq ""} {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  set handle [open $report_dir/${stage}_hold_cells.rpt w]
+  puts $handle "hold cells: $total"
+  dict for {kind count} $counts {
+    puts $handle "  in line with $kind pins: $count"
+  }
+  puts $handle "memory input pins: $memory_pins"
+  puts $handle [format "hold cells a memory input: %.2f" \
+    [expr {double([dict get $counts memory]) / max($memory_pins, 1)}]]
+  close $handle
+}

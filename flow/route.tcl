@@ -1,0 +1,112 @@
+# both corners from the clock tree on
+if {![info exists ::env(CORNERS)]} {
+  set ::env(CORNERS) "slow fast"
+}
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $flow_dir report.tcl]
+
+load_design [setting IN $out_dir/cts.odb]
+set sdc_file [setting SDC ""]
+set ::clock_tree_built 1
+read_constraints $sdc_file $report_dir/route_sdc.log
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* HB*}
+set block [ord::get_db_block]
+
+# global route
+# the row-bounds memories block M1 to M4, so wires across their column have
+# M6 alone. M2 carries little beside the rails, yet any cut there left single
+# edges over capacity. Both layers keep all of their tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers [setting LAYER_ADJUSTMENT 0.20]
+set_global_routing_layer_adjustment M2 [setting M2_ADJUSTMENT 0.0]
+set_global_routing_layer_adjustment M6 [setting M6_ADJUSTMENT 0.0]
+
+# the run stops here on overflow, before detailed routing is paid for. A
+# given count of rounds keeps the router from ending early on a few edges
+if {[catch {tee -variable ::groute_log [list global_route -congestion_iterations 50 \
+                                          -congestion_report_file $report_dir/congestion.rpt -verbose]} message]} {
+  stage_fail "global route: $message, see $report_dir/congestion.rpt"
+}
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+  stage_fail "global route leaves $overflow gcell edges over capacity, see $report_dir/congestion.rpt"
+}
+report_wire_length -summary -global_route > $report_dir/groute_wire_length.rpt
+estimate_parasitics -global_routing
+report_modes groute
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+set_dont_use {HB*}
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/route_check_placement.rpt
+tee -variable ::groute_log {global_route -end_incremental}
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+  stage_fail "repaired global route leaves $overflow gcell edges over capacity"
+}
+estimate_parasitics -global_routing
+report_modes groute_repaired
+report_clocks groute_repaired
+report_hold_cells groute_repaired
+
+# antennas
+repair_antennas
+check_antennas -report_file $report_dir/groute_antennas.rpt
+write_db $out_dir/groute.odb
+
+# detailed route
+set route_options [list -output_drc $report_dir/route_drc.rpt -verbose 1]
+set time_limit [setting ROUTE_TIME_LIMIT 0]
+if {$time_limit > 0} {
+  lappend route_options -droute_time_limit $time_limit
+}
+detailed_route {*}$route_options
+finish_route
+
+# repair on extracted wires
+# one pass a mode, because with scan_en free its reg_clk budget meets the
+# bound on crossings into clk and reads as a miss of 2 ns that no mode has
+unset_dont_use {HB*}
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_routed_timing -hold_margin [setting HOLD_MARGIN 10] \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  unset_case_analysis [get_ports scan_en]
+}
+set_dont_use {HB*}
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+# fill
+# plain fillers only, because decaps laid after routing can break spacing
+# to the wires above them. Each threshold's rows take its own fillers
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose -report_file_name $report_dir/route_check_fill.rpt
+
+# routing reports
+detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+set handle [open $report_dir/route_drc_final.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+report_wire_length -summary -detailed_route > $report_dir/route_wire_length.rpt
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+set handle [open $report_dir/route_summary.rpt w]
+puts $handle "router violations after fill: $drc_count"
+puts $handle "instances: [llength [$block getInsts]], of which fillers: $fillers"
+close $handle
+
+check_macros
+check_supplies route
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
