@@ -289,6 +289,16 @@ elements, so rows are word aligned and the lane crossbar moves whole words.
 The first synthesis counts the cells at both lane counts, and the count nearer
 50,000 is chosen. The outline is then fixed from the measured area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5589b9c, at 8 lanes. Synthesis gives 79,909 cells
+(21,809 flops) and 12,641 um2 of cells, 14,228 um2 after the scan swap, and
+the 18 SRAMs take 11,938 um2. At 46% utilization and 1.4:1 the core is
+201.258 x 282.690 um and the die, with a margin of 1.08 um, 203.418 x
+284.850 um. This is 60% above the estimate of about 50,000 cells; the records
+Lane count and Queue structure (runs/) give where the cells are.
+
 Verification
 ------------
 

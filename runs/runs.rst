@@ -58,3 +58,35 @@ routing.
      -
      - 12,637 before scan
      - Placement at 0.938 ns, Queue structure
+   * - ``run9``
+     - 6b49666
+     - GDS, sign-off (stopped after 80 minutes)
+     - +3.6 final (flow); +16.6 in sign-off
+     - 0
+     - +11.3 at FF (flow)
+     - 0 after a layer adjustment (323 edges at the first try)
+     - 1 router marker; 32 of M4.S.2 in the GDS
+     - 27,955
+     - First sign-off run
+   * - ``mk3``
+     - 6b49666 with port buffers
+     - GDS
+     - +11.5 final
+     - 0
+     - +10.3 at FF
+     - 0
+     - 1 router marker
+     - 27,955
+     - First sign-off run
+   * - ``main``
+     - 7564e54
+     - GDS, sign-off running
+     - +5.2 final; -312 at global placement, +38 after place repair
+     - 0
+     - +12.1 at FF
+     - 0 (1 um and 3 um gaps between the row-bounds memories overflowed 2 and
+       3 edges of M4)
+     - 0 router violations
+     - 27,952
+     - First sign-off run
+
