@@ -74,19 +74,21 @@ and the test or run that covers it. Test names are runs of the testbench
      - The size estimate left out the bank map, skids and rotators.
      - serious
      - Lane count set from the first synthesis; outline from measured area.
-     - first synthesis record in ``runs/``
+     - record Lane count (96,545 cells at 16 lanes, 91,473 at 8; 79,909 at
+       RTL freeze)
    * - DR-11
      - Hold at the SRAM inputs needed more than two cells an input.
      - moderate
      - SRAM clock pins on the register tree after the tree is built; HB cells
        allowed for hold repair.
-     - first clock-tree run
+     - run ``main``: 1,885 hold cells on the 1,268 SRAM inputs (1.5 an input),
+       hold met at FF
    * - DR-12
      - With ``scan_en`` held at 1, the timer passed no edge through the clock
        gates, so shift-mode hold was never repaired.
      - moderate
      - The flow's SDC leaves ``scan_en`` free; sign-off modes hold it.
-     - sign-off hold in ``shift`` at FF
+     - sign-off hold in ``shift`` at FF, passed in run ``run9``
    * - R2-1
      - An output register cannot both keep and advance its beat when
        ``tready`` only reaches a register after the edge: with an always-ready
