@@ -11,6 +11,9 @@ simulate = poppy sim -f $(1) --top $(BENCH_TOP) --seed $(SEED) $(2)
 # list and the bench
 check_simulator = poppy sim -f {files} --top {top} --seed 1
 
+# the power check's simulator, which fills in the file list, the bench and the dump
+power_simulator = poppy sim -f {files} --top {top} --seed 1 -nospecify --threads 4 -vcd {vcd}
+
 # equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so each check
 # runs in the real folder with every input one level below
