@@ -48,7 +48,8 @@ STAMP := $(PYTHON) scripts/stamp.py
 .DELETE_ON_ERROR:
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
-  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality
+  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
+  check-idle-power
 
 all: place
 
@@ -166,6 +167,12 @@ bench-quality:
 
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	signoff run $(CONFIG) -D run=$(RUN)
+	$(MAKE) -k checks check-idle-power
+
+# idle standard-cell power against full load, on the final netlist with its
+# parasitics; about 25 minutes, so it runs with the sign-off and not in CI
+check-idle-power: $(PNR_DIR)/final.def
+	SIMULATOR='$(power_simulator)' $(PYTHON) scripts/check_idle_power.py $(PNR_DIR) --build $(BUILD)/checks/idle_power
 
 # own checks of the layout and the RTL
 CHECK_ENV = SIMULATOR='$(check_simulator)'
@@ -194,6 +201,8 @@ checks-fail:
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_bad/netlist.v
 	! $(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py tests/cases/scan_chains_bad
 	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
+	! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
+	  tests/cases/idle_power_bad/idle_power.rpt
 
 # model
 test:
