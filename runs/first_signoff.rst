@@ -68,3 +68,35 @@ following run ``mk3``, against the plan's estimate of five a bank input
 (5,920). Only 1,800 of them lead to the SRAM inputs (1.4 an input, since the
 SRAM clock pins hang on the register tree); 5,695 lead to scan inputs, which
 are timed at the shift clock with the flow's ``scan_en`` left free.
+
+Run ``main``
+------------
+
+Run ``main`` (commit 7564e54) carries all five fixes and was built from a
+clean checkout with ``make gds``. Its whole sign-off
+(``signoff run signoff/chartres_jde.toml -D run=main -j 10``) had reported
+these checks when this record was written; the rest were still running.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+
+Structure, placement and rtl, which failed in ``run9``, now pass.
+
