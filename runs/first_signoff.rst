@@ -75,7 +75,8 @@ Run ``main``
 Run ``main`` (commit 7564e54) carries all five fixes and was built from a
 clean checkout with ``make gds``. Its whole sign-off
 (``signoff run signoff/chartres_jde.toml -D run=main -j 10``) had reported
-these checks when this record was written; the rest were still running.
+these checks after 110 minutes; routing, goals, faults and the record were
+still running.
 
 .. code-block:: text
 
@@ -97,6 +98,32 @@ these checks when this record was written; the rest were still running.
    PASS  grid         7 of 7 items passed
    PASS  lvs          7 of 7 items passed
    PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  corners      11 of 11 items passed
+   FAIL  drc          3 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   ERROR sdc          0 of 1 items passed
+   ERROR exceptions   0 of 1 items passed
+   ERROR constrained  0 of 1 items passed
+   ERROR clocks       0 of 1 items passed
 
-Structure, placement and rtl, which failed in ``run9``, now pass.
+Structure, placement, electrical and rtl, which failed in ``run9``, now pass,
+as do setup and hold in both modes at every corner, IR drop, LVS and
+gate-level simulation. Two faults remain.
+
+* drc: 18 markers of M4.S.2, each where a wire ends on a memory pin. The
+  memories have no layout, and the merge drew their LEF abstract, whose supply
+  pins stand 24 nm from the signal pins on M4. The merge now leaves the
+  memory cells empty, as the stock flow does (commit deb1bb9). LVS of that
+  GDS passes 7 of 7; its DRC had not finished when this record was written.
+* sdc, exceptions, constrained and clocks: the timing audit session at
+  ``func`` and SS had not finished after 60 minutes (patience 3), with the
+  warning STA-1010 (no common period of ``clk`` and ``reg_clk``) repeated.
+  The early sign-off passes sdc, constrained and exceptions on the placed DEF
+  in CI. The cause of the long audit was not found in this session.
+
+Both stand in signoff/pending.
 
