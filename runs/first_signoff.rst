@@ -74,56 +74,39 @@ Run ``main``
 
 Run ``main`` (commit 7564e54) carries all five fixes and was built from a
 clean checkout with ``make gds``. Its whole sign-off
-(``signoff run signoff/chartres_jde.toml -D run=main -j 10``) had reported
-these checks after 110 minutes; routing, goals, faults and the record were
-still running.
+(``signoff run signoff/chartres_jde.toml -D run=main -j 10``) took 125
+minutes.
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed
-   PASS  design       14 of 14 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  bench        16 of 16 items passed
-   N/A   antenna      the kit has no antenna rules
-   PASS  coverage     3 of 3 items passed
-   PASS  crossings    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        48 of 48 items passed
-   PASS  corners      11 of 11 items passed
+   PASS  lock, design, size, structure, bench, coverage, crossings, equiv,
+         placement, mutants, gatesim, rtl, grid, lvs, macros, parasitics,
+         electrical, slack (48 of 48), corners, power, ir, routing, goals
    FAIL  drc          3 of 4 items passed
-   PASS  power        4 of 4 items passed
-   PASS  ir           2 of 2 items passed
-   ERROR sdc          0 of 1 items passed
-   ERROR exceptions   0 of 1 items passed
-   ERROR constrained  0 of 1 items passed
-   ERROR clocks       0 of 1 items passed
+   ERROR sdc, exceptions, constrained, clocks   0 of 1 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL chartres_jde (not signed off): 23 passed; failed: drc, clocks,
+         sdc, constrained, exceptions, record
+   figures: bench_throughput_pct=99 synth_cells=79909 die_area_um2=57944
+         core_area_um2=56894 cell_area_um2=15834 wire_length_um=1.1559e+06
+         power_mw=111.15 period_ns=0.938 setup_slack_ns=0.012276
+         hold_slack_ns=0.009418
 
-Structure, placement, electrical and rtl, which failed in ``run9``, now pass,
-as do setup and hold in both modes at every corner, IR drop, LVS and
-gate-level simulation. Two faults remain.
+Structure, placement, electrical and rtl, which failed in ``run9``, now pass.
 
 * drc: 18 markers of M4.S.2, each where a wire ends on a memory pin. The
   memories have no layout, and the merge drew their LEF abstract, whose supply
   pins stand 24 nm from the signal pins on M4. The merge now leaves the
-  memory cells empty, as the stock flow does (commit deb1bb9). LVS of that
-  GDS passes 7 of 7; its DRC had not finished when this record was written.
+  memory cells empty, as the stock flow does (commit deb1bb9). On that GDS
+  ``signoff run ... --only drc,lvs`` gives ``PASS drc 3 of 3`` and
+  ``PASS lvs 7 of 7``.
 * sdc, exceptions, constrained and clocks: the timing audit session at
   ``func`` and SS had not finished after 60 minutes (patience 3), with the
   warning STA-1010 (no common period of ``clk`` and ``reg_clk``) repeated.
   The early sign-off passes sdc, constrained and exceptions on the placed DEF
   in CI. The cause of the long audit was not found in this session.
+* record: runs/signoff.csv has no row yet, since a recorded run needs the
+  audit above.
 
-Both stand in signoff/pending.
+The open items stand in signoff/pending.
 
