@@ -80,7 +80,7 @@ routing.
      - First sign-off run
    * - ``main``
      - 7564e54
-     - GDS, sign-off running
+     - GDS, whole sign-off (23 checks pass; drc, audit and record open)
      - +5.2 final; -312 at global placement, +38 after place repair
      - 0
      - +12.1 at FF
