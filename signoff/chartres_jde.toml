@@ -1,5 +1,6 @@
 include = "signoff/chartres_jde.limits.toml"
 design = "design.json"
+patience = 8
 
 [vars]
 run = "main"
