@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-R2-1 to R2-5. Each finding is kept here with the fix that the design carries
+R2-1 to R2-5, and the change after the RTL freeze is kept as C-1. Each finding is kept here with the fix that the design carries
 and the test or run that covers it. Test names are runs of the testbench
 (``+test=NAME``).
 
@@ -127,3 +127,18 @@ and the test or run that covers it. Test names are runs of the testbench
        is refused with ``BOUNDS_MISMATCH``, and one with no bounds with
        ``NO_BOUNDS``.
      - ``errors``
+   * - C-1
+     - Idle standard-cell power was 19.7% of full load on the first routed
+       layout (limit 15%): the clock tree up to the unit gates and the
+       clock pins of registers that no gate stops were nearly all of it.
+       Gating the inputs of the clock tree needs the units' behaviour outside
+       a job: the drop states of ``jag_in`` and ``grad_in`` run after their
+       job (a first trial with ``core_busy`` alone left ``grad_in_tready``
+       high after a late stream, caught by ``errors`` and ``registers``), and
+       the beat and stall flags would hold their last value.
+     - serious
+     - Datapath clock gate at the top for the five units without memories,
+       enabled by ``core_busy``, the core reset, either input's ``tready``
+       and either output's ``tvalid``; the counters take the flags only while
+       ``core_busy`` is high, as the interface document says they count.
+     - own check ``idle_power_pct``; every bench run

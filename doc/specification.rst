@@ -205,10 +205,23 @@ scan twin in ASAP7 and stay off the chains. Flops are swapped for scan flops
 after the floorplan and stitched by location after the first global placement.
 No chain ends on a synchroniser's first stage.
 
-Datapath register groups are clocked through ``jde_clock_gate`` (ICGx1, test
-enable from ``scan_en``) and load only when their stage advances, so the
-clocks stop at the gates when there is no traffic. This is how idle
-standard-cell power stays within 15% of full load.
+Clock gating has two levels, each a ``jde_clock_gate`` (ICGx1, test enable
+from ``scan_en``):
+
+- The datapath gate at the top clocks the five units without memories
+  (arbiter, scatter, readout, gradient write, gather). Its enable is high
+  while the core is busy (from the accepted start until the completion
+  handshake is back at rest), throughout a core reset, while an input's
+  ``tready`` is high (a drop state discards the rest of a stream after its
+  job) and while an output's ``tvalid`` is high. With no job and no traffic
+  their whole clock tree stops, ahead of the gates below.
+- Register groups inside every unit are clocked through their own gates and
+  load only when their stage advances.
+
+The job controller, the register block, the offset unit with the row-bounds
+memories, the bank array and the 18 SRAMs stay on ``clk``. This is how idle
+standard-cell power stays within 15% of full load: the first layout with only
+the second level gave 19.7% (record Idle power, runs/).
 
 Floorplan
 ---------

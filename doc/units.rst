@@ -9,7 +9,11 @@ described here. Behaviour at the ports is in the interface document
 Conventions
 -----------
 
-Every unit except ``jde_regs`` runs on ``clk``. ``reset_n`` is the output of
+Every unit except ``jde_regs`` runs on ``clk``. The arbiter, scatter,
+readout, gradient write and gather units take it through the top's datapath
+gate, which passes it while ``core_busy`` is high, during a core reset, while
+``jag_in_tready`` or ``grad_in_tready`` is high and while ``tile_out_tvalid``
+or ``grad_out_tvalid`` is high; outside these times their registers hold. ``reset_n`` is the output of
 ``jde_reset_sync``: it falls asynchronously with ``rst_n`` and rises on a clock
 edge. Control registers use it as a synchronous reset
 (``always_ff @(posedge clk) if (!reset_n) ...``). Datapath registers have no
@@ -317,7 +321,9 @@ runs. Forward jobs end when ``lengths_done``, the scatter's ``done`` and
 gather's ``done`` hold. The bounds become valid, with the job's N and M, at the
 end of a forward job, and invalid at its start. ``start_acknowledge`` follows
 ``start_request`` (raised on acceptance, lowered when the request is seen low).
-A counter request is answered with a snapshot of the selected counter.
+A counter request is answered with a snapshot of the selected counter. The
+counters take the units' beat and stall flags only while ``core_busy`` is
+high, since the flags hold their last value once the datapath clock stops.
 
 Register side (``jde_regs``). An accepted start copies the descriptor, sets
 ``BUSY``, clears ``DONE``, ``ABORT``, ``ERROR`` and ``CUT``, and raises

@@ -213,6 +213,25 @@ module chartres_jde #(
     .gather_beat         (gather_beat)
   );
 
+  // datapath clock: the units without memories run on a clock that passes
+  // from a job's acceptance until the core is idle again, throughout a core
+  // reset so that their synchronous resets take effect, while an input drops
+  // the rest of a stream after its job (tready high), and while an output
+  // beat waits (tvalid high); with no traffic the clock stops at this gate
+  logic datapath_clk;
+  logic datapath_active;
+
+  assign datapath_active = core_busy | ~core_reset_n
+                         | jag_in_tready | grad_in_tready
+                         | tile_out_tvalid | grad_out_tvalid;
+
+  jde_clock_gate u_datapath_gate (
+    .clk      (clk),
+    .enable   (datapath_active),
+    .test_en  (scan_en),
+    .gated_clk(datapath_clk)
+  );
+
   // row-bounds memories
   logic [1:0]       row_read_enable;
   logic [1:0][7:0]  row_read_address;
@@ -292,7 +311,7 @@ module chartres_jde #(
   jde_arbiter #(
     .QUEUE_WORDS(QUEUE_WORDS)
   ) u_arbiter (
-    .clk                 (clk),
+    .clk                 (datapath_clk),
     .reset_n             (core_reset_n),
     .column_request      (readout_column_request | gradient_column_request),
     .column_mask         (job_backward ? gradient_column_mask : readout_column_mask),
@@ -324,7 +343,7 @@ module chartres_jde #(
     .XBAR_LANES (XBAR_LANES),
     .QUEUE_WORDS(QUEUE_WORDS)
   ) u_scatter (
-    .clk                (clk),
+    .clk                (datapath_clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
     .jag_in_tdata       (jag_in_tdata),
@@ -363,7 +382,7 @@ module chartres_jde #(
   );
 
   jde_readout u_readout (
-    .clk                (clk),
+    .clk                (datapath_clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
     .tile_out_tdata     (tile_out_tdata),
@@ -397,7 +416,7 @@ module chartres_jde #(
 
   // backward direction
   jde_grad_write u_grad_write (
-    .clk                (clk),
+    .clk                (datapath_clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
     .grad_in_tdata      (grad_in_tdata),
@@ -436,7 +455,7 @@ module chartres_jde #(
     .XBAR_LANES (XBAR_LANES),
     .QUEUE_WORDS(QUEUE_WORDS)
   ) u_gather (
-    .clk                (clk),
+    .clk                (datapath_clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
     .grad_out_tdata     (grad_out_tdata),

@@ -276,9 +276,11 @@ module jde_ctrl #(
   logic [31:0] beats_out;
   logic [31:0] stalls;
 
-  assign count_in    = (job_forward & scatter_beat) | (job_backward & gradient_beat);
-  assign count_out   = (job_forward & readout_beat) | (job_backward & gather_beat);
-  assign count_stall = (job_forward & scatter_stall) | (job_backward & gradient_stall);
+  // only while the job runs: with the core idle the datapath clock stops and
+  // the units' activity flags hold their last value
+  assign count_in    = core_busy & ((job_forward & scatter_beat) | (job_backward & gradient_beat));
+  assign count_out   = core_busy & ((job_forward & readout_beat) | (job_backward & gather_beat));
+  assign count_stall = core_busy & ((job_forward & scatter_stall) | (job_backward & gradient_stall));
 
   always_ff @(posedge clk) begin
     if (!reset_n || accept) begin
