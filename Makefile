@@ -49,7 +49,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
-  check-idle-power
+  check-idle-power views
 
 all: place
 
@@ -84,7 +84,7 @@ lanes:
 # together with DESIGN, PLATFORM_DIR, LIB_SLOW, LIB_TYPICAL, LIB_FAST, TECH_LEF,
 # CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
 STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+FLOW_SCRIPTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl))
 
 # a stage, the stage before it and its threads
 define stage
@@ -118,6 +118,25 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/final.def GDS_FILE=$@ \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
+# hand-off views
+# each corner in a session of its own; the slow one also writes the LEF, the
+# netlist, the SDC and copies of the SPEF and GDS
+VIEW_CORNERS := slow typical fast
+VIEW_DIR := $(PNR_DIR)/views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(corner).done)
+
+.PRECIOUS: $(VIEW_DIR)/%.sha256 $(VIEW_DIR)/%.done
+
+$(VIEW_DIR)/%.sha256: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	@mkdir -p $(VIEW_DIR)
+	@$(STAMP) $@ $(filter-out FORCE,$^) tools/tools.mk --settings "$*"
+
+$(VIEW_DIR)/%.done: $(VIEW_DIR)/%.sha256
+	$(STAGE_ENV) IN=$(PNR_DIR)/final.odb VIEW_CORNER=$* THREADS=$(THREADS) $(call run_stage,views,$(THREADS)) \
+	  > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+	@touch $@
 
 # equivalence
 # the placed netlist is proved against the synthesized one, which is proved
@@ -165,7 +184,7 @@ bench:
 bench-quality:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/quality
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds views
 	signoff run $(CONFIG) -D run=$(RUN)
 	$(MAKE) -k checks check-idle-power
 

@@ -10,8 +10,8 @@ Outline and pins
 ----------------
 
 The outline is a rectangle whose north-south height is 1.4 times its width,
-fixed at RTL freeze from the measured area at 46% utilization. The placed run
-``pnr8`` gives a die of 203.4 x 284.9 um. Signal pins are on M4 and M5 of the
+fixed at RTL freeze from the measured area at 46% utilization. The die is
+203.472 x 284.850 um (run ``gate``). Signal pins are on M4 and M5 of the
 edges below, grouped by prefix. Pins stay off the spans beside the bank rows
 at the north and south edges.
 
@@ -80,6 +80,12 @@ block is 3% per rail, counted at the SRAMs' stated power (1.5 mW for each
 256x64 bank and 0.8 mW for each 256x32 memory), so the top level's own drop
 comes on top of it.
 
+With no job and no traffic the datapath clock stops at one gate, and the
+block's standard cells draw 1.9 mW at TT against 30.8 mW at full load (run
+``gate``). The SRAMs stay clocked: their models charge 2.9 mW each for a
+running clock, 53.9 mW for the block, which the top level's idle budget has to
+carry unless it stops ``clk``.
+
 Test
 ----
 
@@ -92,6 +98,32 @@ flow's scan report.
 Views
 -----
 
-The hand-off views are the GDS, LEF, Liberty at SS, TT and FF, the netlist,
-SPEF and the SDC of each mode, built by ``make`` from the final database. They
-are not built yet: the design has been taken through placement only.
+``make views`` writes the hand-off views of a run from its final database into
+``build/pnr/RUN/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``chartres_jde.gds``
+     - the layout, merged with the cells' GDS; the SRAM cells are empty, to be
+       filled from the SRAMs' own GDS at the top
+   * - ``chartres_jde.lef``
+     - abstract with pins and obstructions on the occupied layers
+   * - ``chartres_jde_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - extracted timing model of each corner, each written in a session of
+       its own
+   * - ``chartres_jde.v``
+     - netlist without filler, decap and tap cells
+   * - ``chartres_jde.spef``
+     - parasitics of the routed nets
+   * - ``chartres_jde.sdc``
+     - the functional constraints as read after the tree was built, with the
+       port budgets counted from the mean clock arrival (``-reference_pin``)
+
+The timing models are written without a driving cell on the inputs, because
+one on the clock port would enter every arc. They leave out the crossings'
+``set_max_delay`` bounds between ``clk`` and ``reg_clk``, which are the
+block's own. Paths through the SRAMs rest on their typical view with a 10%
+derate, so those arcs are estimates.
