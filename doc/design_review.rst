@@ -82,7 +82,7 @@ and the test or run that covers it. Test names are runs of the testbench
      - SRAM clock pins on the register tree after the tree is built; HB cells
        allowed for hold repair.
      - run ``main``: 1,885 hold cells on the 1,268 SRAM inputs (1.5 an input),
-       hold met at FF
+       hold met at FF; run ``gate``: 2,362 (1.9 an input)
    * - DR-12
      - With ``scan_en`` held at 1, the timer passed no edge through the clock
        gates, so shift-mode hold was never repaired.

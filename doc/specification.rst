@@ -291,7 +291,13 @@ The bank inputs need 55 ps of derated hold plus uncertainty. The SRAM clock
 pins hang on the register tree after clock-tree synthesis, so that they
 arrive with the bank-port registers that drive them, and the HB delay cells
 are allowed for hold repair. The estimate carries up to five cells on each of
-the 1,184 bank inputs.
+the 1,184 bank inputs. Run ``gate`` placed 12,009 hold cells, 2,362 of them on
+the 1,268 SRAM inputs (1.9 an input) and 7,103 on scan inputs, which the flow
+times at the shift clock.
+
+The block is flat, one level with no hardened partition inside it, so sign-off
+times the whole layout at once and there is no timing across a hierarchy to
+run.
 
 Sizing
 ------
@@ -305,11 +311,14 @@ The first synthesis counts the cells at both lane counts, and the count nearer
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 5589b9c, at 8 lanes. Synthesis gives 79,909 cells
-(21,809 flops) and 12,641 um2 of cells, 14,228 um2 after the scan swap, and
-the 18 SRAMs take 11,938 um2. At 46% utilization and 1.4:1 the core is
-201.258 x 282.690 um and the die, with a margin of 1.08 um, 203.418 x
-284.850 um. This is 60% above the estimate of about 50,000 cells; the records
+The RTL was frozen at commit 5589b9c, at 8 lanes. One change followed, once
+the first routed layout had missed the idle-power target: the datapath clock
+gate (design review C-1, commit 199c13a), at which the freeze now stands.
+Synthesis gives 79,554 cells (21,809 flops) and 12,648 um2 of cells, 14,235
+um2 after the scan swap, and the 18 SRAMs take 11,938 um2. At 46% utilization
+and 1.4:1 the core is 201.312 x 282.690 um and the die, with a margin of 1.08
+um, 203.472 x 284.850 um (one site wider than at 5589b9c). This is 59% above
+the estimate of about 50,000 cells; the records
 Lane count and Queue structure (runs/) give where the cells are.
 
 Verification
