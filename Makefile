@@ -49,7 +49,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
-  check-idle-power views
+  check-idle-power views eco check-eco-cells eco-signoff
 
 all: place
 
@@ -83,8 +83,9 @@ lanes:
 #   THREADS      threads to use
 # together with DESIGN, PLATFORM_DIR, LIB_SLOW, LIB_TYPICAL, LIB_FAST, TECH_LEF,
 # CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
-STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
-FLOW_SCRIPTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl))
+STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(STAGE_SDC_DIR)/flow.sdc FUNC_SDC=$(STAGE_SDC_DIR)/func.sdc \
+  SHIFT_SDC=$(STAGE_SDC_DIR)/shift.sdc OUT=$(PNR_DIR)
+FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl))
 
 # a stage, the stage before it and its threads
 define stage
@@ -100,11 +101,33 @@ $$(PNR_DIR)/$(1).odb: $$(PNR_DIR)/$(1).sha256
 $$(PNR_DIR)/$(1).def $$(PNR_DIR)/$(1).v: $$(PNR_DIR)/$(1).odb
 endef
 
+# the top-level revision is a run of its own, made by a script on the routed
+# database of the base run in place of the stages up to routing
+ECO_RUN  ?= eco
+BASE_RUN ?= main
+ifeq ($(RUN),$(ECO_RUN))
+STAGE_SDC_DIR := eco/constraints
+SDC_FILES += $(wildcard eco/constraints/*.sdc)
+BASE_DIR := $(BUILD)/pnr/$(BASE_RUN)
+
+$(PNR_DIR)/route.sha256: $(BASE_DIR)/final.odb flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) tools/tools.mk --settings "$(ROUTE_THREADS)"
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.sha256
+	$(STAGE_ENV) IN=$(BASE_DIR)/final.odb THREADS=$(ROUTE_THREADS) $(call run_stage,eco,$(ROUTE_THREADS)) \
+	  > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }
+else
+STAGE_SDC_DIR := flow/constraints
 $(eval $(call stage,floorplan,,$(THREADS)))
 $(eval $(call stage,place,floorplan,$(PLACE_THREADS)))
 $(eval $(call stage,cts,place,$(THREADS)))
 $(eval $(call stage,route,cts,$(ROUTE_THREADS)))
+endif
 $(eval $(call stage,final,route,$(THREADS)))
+
+eco:
+	$(MAKE) gds RUN=$(BASE_RUN)
+	$(MAKE) gds views RUN=$(ECO_RUN)
 
 # the layout's GDS, merged with the cells' own
 CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -187,6 +210,12 @@ bench-quality:
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds views
 	signoff run $(CONFIG) -D run=$(RUN)
 	$(MAKE) -k checks check-idle-power
+	$(MAKE) eco-signoff BASE_RUN=$(RUN)
+
+# the top-level revision, with its own configuration and checks
+eco-signoff: eco
+	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN)
+	$(MAKE) -k check-eco-cells check-idle-power RUN=$(ECO_RUN)
 
 # idle standard-cell power against full load, on the final netlist with its
 # parasitics; about 25 minutes, so it runs with the sign-off and not in CI
@@ -213,6 +242,10 @@ check-reset:
 
 checks: check-floorplan check-utilization check-slvt check-scan check-reset
 
+# the revision's share of changed standard cells against the base run
+check-eco-cells:
+	$(PYTHON) scripts/check_eco_cells.py $(BUILD)/pnr/$(BASE_RUN)/final.def $(BUILD)/pnr/$(ECO_RUN)/final.def
+
 # each check fails on its broken case
 checks-fail:
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad
@@ -222,6 +255,7 @@ checks-fail:
 	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
 	! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
 	  tests/cases/idle_power_bad/idle_power.rpt
+	! $(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def
 
 # model
 test:

@@ -32,8 +32,13 @@ at the north and south edges.
      - register network, clocks, test
 
 The top-level revision that awaits the matrix-engine owner moves ``grad_in_``
-to the east half of the north edge. The ``grad_in_`` port registers are placed
-in the north-east of the block so that both pin sets are close to them.
+to the east half of the north edge: 515 pins on M5 from x = 103.7 to 201.5 um,
+0.19 um apart, in the order of the base run (``grad_in_tdata[0]`` at the west
+end, then ``grad_in_tdata[1]`` and so on, ``grad_in_tlast``, ``grad_in_tready``
+and ``grad_in_tvalid`` at the east end). The ``grad_in_`` port registers are
+placed in the north-east of the block so that both pin sets are close to them.
+Both revisions are built (``make gds`` and ``make eco``), and each has its own
+views.
 
 Clocks and resets
 -----------------

@@ -255,9 +255,9 @@ pins, and a macro grid over each bank. It is fed where the die's M8 straps
 cross the M7 straps, and holds static drop to 3% per rail.
 
 The ``grad_in_`` registers lie in the north-east of the centre, near both
-their present pins and the pins that the ECO gives them on the east half of the
-north edge. Tracks on M5 and M7 over the north-east banks are kept free of the
-densest straps for that move.
+their present pins and the pins that the top-level revision gives them on the
+east half of the north edge. Tracks on M5 and M7 over the north-east banks
+are kept free of the densest straps for that move.
 
 Timing budgets at SS
 --------------------
@@ -320,6 +320,43 @@ and 1.4:1 the core is 201.312 x 282.690 um and the die, with a margin of 1.08
 um, 203.472 x 284.850 um (one site wider than at 5589b9c). This is 59% above
 the estimate of about 50,000 cells; the records
 Lane count and Queue structure (runs/) give where the cells are.
+
+Top-level revision
+------------------
+
+The revision that awaits the matrix-engine owner is an ECO on the routed
+database of the signed-off run, and the base RTL and flow stay as they are. It
+makes three changes:
+
+- The 515 ``grad_in_`` pins move from the east edge to the east half of the
+  north edge, on M5, one every 0.19 um from x = 103.7 to 201.5 um. The north
+  bank row below them blocks M1 to M4 only, so their wires cross it on M5 and
+  above.
+- The input budget of ``jag_in_tdata``, ``tvalid`` and ``tlast`` tightens from
+  40% to 50% of the period outside the block.
+- The output budget of ``tile_out_tdata``, ``tvalid`` and ``tlast`` tightens
+  from 40% to 50%.
+
+The handshake signals in the opposite direction (``jag_in_tready``,
+``tile_out_tready``) keep 40%. Port latencies do not change.
+
+The script (``flow/eco.tcl``, constraints in ``eco/constraints/``) reads the
+base database with its parasitics, moves the pins, removes the moved nets'
+wires, and repairs on global routes: slew on the long pin nets, setup on the
+failing paths alone (``-few_cells``), and hold without a margin, although
+the repair still pads endpoints that meet hold too narrowly. Registers,
+clock gates and clock nets are marked ``dont_touch``, so the clock tree is
+unchanged, no register is added and every scan chain keeps its order. Only
+new and resized cells are legalised, and only the changed nets are routed
+again. At most 5% of the standard cells may be added, resized or moved (own
+check ``eco_cells_pct``). The revision has its own sign-off configuration with
+the same limits, the revised budgets and a ``[frozen]`` table that holds the
+clock tree, the logic and the outline to the base run.
+
+With the base SDC the revised budgets failed by 89.7 ps on the base layout, on
+``jag_in_tvalid`` through the scatter's 12-bit beat count. The setup repair
+mends this by sizing 26 cells of that path, and the revision closes with the
+figures of the record Top-level revision (runs/).
 
 Verification
 ------------

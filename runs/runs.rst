@@ -90,3 +90,23 @@ routing.
      - 27,952
      - First sign-off run
 
+   * - ``gate``
+     - 199c13a
+     - GDS, whole sign-off (recorded)
+     - +4.1 final; -155 at global placement, +23 after place repair
+     - 0
+     - +11.8 at FF
+     - 0
+     - 0 router violations
+     - 28,089
+     - Idle power
+   * - ``eco``
+     - ECO script of the commit after ac2594a, on run ``gate``
+     - GDS, sign-off of slack, electrical and frozen
+     - -89.7 before the script (revised budgets on run ``gate``); +18.7 final
+     - 0
+     - +10.8 at FF
+     - 0
+     - 0 router violations
+     - 28,169
+     - Top-level revision
