@@ -314,7 +314,7 @@ RTL freeze
 The RTL was frozen at commit 5589b9c, at 8 lanes. One change followed, once
 the first routed layout had missed the idle-power target: the datapath clock
 gate (design review C-1, commit 199c13a), at which the freeze now stands.
-Synthesis gives 79,554 cells (21,809 flops) and 12,648 um2 of cells, 14,235
+Synthesis gives 79,536 cells (21,809 flops) and 12,648 um2 of cells, 14,235
 um2 after the scan swap, and the 18 SRAMs take 11,938 um2. At 46% utilization
 and 1.4:1 the core is 201.312 x 282.690 um and the die, with a margin of 1.08
 um, 203.472 x 284.850 um (one site wider than at 5589b9c). This is 59% above

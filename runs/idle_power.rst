@@ -46,7 +46,7 @@ the units' flags only while ``core_busy`` is high.
      - 6.1%
    * - Synthesized cells
      - 79,909
-     - 79,554
+     - 79,536
    * - Setup at SS, flow
      - +5.2 ps
      - +4.1 ps

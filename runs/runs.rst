@@ -92,16 +92,17 @@ routing.
 
    * - ``gate``
      - 199c13a
-     - GDS, whole sign-off (recorded)
-     - +4.1 final; -155 at global placement, +23 after place repair
+     - GDS, whole sign-off: SIGNOFF PASS, recorded
+     - +4.1 final (+6.1 in sign-off); -155 at global placement, +23 after place
+       repair
      - 0
      - +11.8 at FF
      - 0
      - 0 router violations
      - 28,089
-     - Idle power
+     - Idle power, Sign-off of run gate
    * - ``eco``
-     - ECO script of the commit after ac2594a, on run ``gate``
+     - 58c95e9 (the script), on run ``gate``
      - GDS, sign-off of slack, electrical and frozen
      - -89.7 before the script (revised budgets on run ``gate``); +18.7 final
      - 0
