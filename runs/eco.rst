@@ -58,6 +58,16 @@ The cell counts come from the own check ``eco_cells_pct``, which compares the
 two final DEFs and leaves fill and taps out. The sign-off's ``frozen`` check
 found the clock tree, the logic and the outline unchanged.
 
-The sign-off of run ``eco`` ran only the checks ``slack``, ``electrical`` and
-``frozen`` (``--only``), which passed. Its whole sign-off, with the timing
-audit of the revised constraints, has not run yet.
+A first sign-off of run ``eco`` ran only the checks ``slack``, ``electrical``
+and ``frozen`` (``--only``), which passed. The whole sign-off (``signoff run
+signoff/chartres_jde_eco.toml -D run=eco -D base=gate -j 3 --record``, started
+beside the base run's) then passed 24 checks: lock, size, structure, design,
+bench, placement, crossings, coverage, frozen, equiv, lvs, rtl, grid,
+electrical, parasitics, slack, corners, power, gatesim, macros, ir, routing,
+drc and mutants. The drop tool's log read 2.70% on VDD and 2.41% on VSS. Its
+timing audit of the functional mode finished after 2 hours, but with three
+cores the audit of the shift mode only started then, and it had not finished
+when this record was written. So ``sdc``, ``exceptions``, ``constrained``,
+``clocks``, ``goals`` and ``record`` are not judged, nothing is recorded for
+the revision in runs/signoff.csv, and the revision is not signed off. The next
+whole run should use ``-j 8``, with which the two audits run side by side.

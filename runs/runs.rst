@@ -103,7 +103,7 @@ routing.
      - Idle power, Sign-off of run gate
    * - ``eco``
      - 58c95e9 (the script), on run ``gate``
-     - GDS, sign-off of slack, electrical and frozen
+     - GDS, whole sign-off stopped in its shift-mode audit (24 checks pass)
      - -89.7 before the script (revised budgets on run ``gate``); +18.7 final
      - 0
      - +10.8 at FF
