@@ -49,7 +49,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
-  check-idle-power views eco check-eco-cells eco-signoff
+  check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic
 
 all: place
 
@@ -85,7 +85,7 @@ lanes:
 # CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
 STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(STAGE_SDC_DIR)/flow.sdc FUNC_SDC=$(STAGE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(STAGE_SDC_DIR)/shift.sdc OUT=$(PNR_DIR)
-FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl flow/port_logic.tcl,$(wildcard flow/*.tcl))
 
 # a stage, the stage before it and its threads
 define stage
@@ -215,7 +215,7 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds views
 # the top-level revision, with its own configuration and checks
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN)
-	$(MAKE) -k check-eco-cells check-idle-power RUN=$(ECO_RUN)
+	$(MAKE) -k check-eco-cells check-eco-scan check-idle-power RUN=$(ECO_RUN)
 
 # idle standard-cell power against full load, on the final netlist with its
 # parasitics; about 25 minutes, so it runs with the sign-off and not in CI
@@ -242,9 +242,27 @@ check-reset:
 
 checks: check-floorplan check-utilization check-slvt check-scan check-reset
 
-# the revision's share of changed standard cells against the base run
+# ports that meet logic before their nearest register, at the base budgets
+# and at the revision's, from the run's routed database
+port-logic:
+	$(STAGE_ENV) IN=$(PNR_DIR)/final.odb SDC=flow/constraints/func.sdc LABEL=base_budgets \
+	  $(call run_stage,port_logic,$(THREADS)) > $(PNR_DIR)/port_logic_base.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/port_logic_base.log; exit 1; }
+	$(STAGE_ENV) IN=$(PNR_DIR)/final.odb SDC=eco/constraints/func.sdc LABEL=revised_budgets \
+	  $(call run_stage,port_logic,$(THREADS)) > $(PNR_DIR)/port_logic_revised.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/port_logic_revised.log; exit 1; }
+	cat $(PNR_DIR)/reports/port_logic_base_budgets.rpt $(PNR_DIR)/reports/port_logic_revised_budgets.rpt
+
+# the revision against the base run: share of changed standard cells, the
+# SRAMs' places and the grid's special wiring
 check-eco-cells:
 	$(PYTHON) scripts/check_eco_cells.py $(BUILD)/pnr/$(BASE_RUN)/final.def $(BUILD)/pnr/$(ECO_RUN)/final.def
+
+# the revision's scan chains: each chain of the base, with its length, shifts
+# through the revision's routed netlist
+check-eco-scan:
+	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(BUILD)/pnr/$(BASE_RUN) \
+	  --netlist $(BUILD)/pnr/$(ECO_RUN)/final.v --build $(BUILD)/checks/scan_chains_$(ECO_RUN)
 
 # each check fails on its broken case
 checks-fail:
@@ -255,7 +273,12 @@ checks-fail:
 	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
 	! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
 	  tests/cases/idle_power_bad/idle_power.rpt
-	! $(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def
+	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def \
+	  | grep -q '^eco_cells_pct: FAIL'
+	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised_macro.def \
+	  | grep -q '^eco_macros: FAIL'
+	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised_grid.def \
+	  | grep -q '^eco_grid: FAIL'
 
 # model
 test:

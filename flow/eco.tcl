@@ -38,6 +38,23 @@ foreach net [$block getNets] {
   }
 }
 
+# the clock tree's cells and sinks keep their places: legalising the
+# repairs' cells may shift a neighbour, and the tree stays as built
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+puts "clock tree cells and sinks held in place: [llength [lsort -unique $held]]"
+
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
@@ -69,49 +86,39 @@ foreach port $ports {
 puts [format "grad_in pins: %d from %.3f to %.3f um, %.3f um apart" \
   [llength $ports] [expr {double($left) / $dbu}] [expr {double($x) / $dbu}] [expr {$step / $dbu}]]
 
-# repairs
-# the long pin nets get buffers for slew, the revised budgets take sizing
-# on their failing paths alone, and hold is mended where the new wires broke
-# it, without the margin of the base run
-estimate_parasitics -global_routing
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -few_cells -remap
-unset_case_analysis [get_ports scan_en]
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin 0
-set_dont_use {HB*}
-
-# new and resized cells are legalised around the others
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name]
-      && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
+# route the moved pins' nets alone
+# every other net keeps its wires and, for the timer, its extracted
+# parasitics; the new wires are extracted before anything is repaired
 tee -variable ::groute_log {global_route -end_incremental}
 if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
   stage_fail "the revised global route leaves $overflow gcell edges over capacity"
+}
+detailed_route -output_drc $report_dir/eco_pins_drc.rpt -verbose 1
+finish_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_modes eco_pins
+report_hold_cells eco_base
+
+# repairs on extracted wires
+# setup only on the paths under the margin, by sizing and buffering, with no
+# cell moved, no logic rebuilt and no register copied; hold only where an end
+# misses, with no padding of ends that meet it. One pass a mode, as in the
+# base run. Each round routes and extracts the changed nets again. The
+# margin covers the gap between this extraction and sign-off's (a first run
+# without one closed at +0.5 ps); no path of the base other than the jagged
+# input's lies under it
+unset_dont_use {HB*}
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_routed_timing -setup_margin [setting ECO_SETUP_MARGIN 12] -hold_margin 0 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -repair_args {-few_cells -skip_remap -skip_cell_moves -copy_registers off} \
+    -hold_args {-hold_missed_only}
+  unset_case_analysis [get_ports scan_en]
+}
+set_dont_use {HB*}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # changes against the base
@@ -153,12 +160,8 @@ close $handle
 puts [read [set handle [open $report_dir/eco_changes.rpt]]]
 close $handle
 
-estimate_parasitics -global_routing
-report_modes eco_groute
-
-# detailed route of the changed nets
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-finish_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_modes eco_repaired
 
 # fill
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

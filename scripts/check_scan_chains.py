@@ -39,12 +39,12 @@ def model_ports(model_files):
     for path in model_files:
         with open(path) as handle:
             text = handle.read()
-        for module in re.finditer(r"^module (\w+)_ASAP7_75t_R \(([^)]*)\);(.*?)^endmodule", text, re.S | re.M):
+        for module in re.finditer(r"^module (\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?;(.*?)^endmodule", text, re.S | re.M):
             directions = {}
             for kind, names in re.findall(r"^\s*(input|output)\s+([^;]+);", module.group(3), re.M):
                 for name in names.split(","):
                     directions[name.strip()] = kind
-            order = [name.strip() for name in module.group(2).split(",")]
+            order = [name.strip() for name in (module.group(2) or "").split(",") if name.strip()]
             ports[module.group(1)] = [(name, directions[name]) for name in order]
     return ports
 
@@ -82,7 +82,9 @@ def run_shift(arguments, lengths):
     if not memory_models:
         raise Failure("no memory models in %s" % arguments.memories)
     aliases = os.path.join(arguments.build, "threshold_cells.v")
-    threshold_aliases(arguments.netlist, cell_models, aliases)
+    # the physical cells (fill, taps, decaps) of a routed netlist have their
+    # RVT models in empty.v
+    threshold_aliases(arguments.netlist, cell_models + [os.path.join(models, "empty.v")], aliases)
 
     file_list = os.path.join(arguments.build, "files.f")
     with open(file_list, "w") as handle:

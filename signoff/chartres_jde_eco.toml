@@ -24,12 +24,13 @@ sdc = ["eco/constraints/shift.sdc"]
 # the top-level revision, a script on the base run's routed database
 [frozen]
 start = "build/pnr/$base/final.def"
-keep = ["clock_tree", "logic", "outline"]
-reason = "the clock tree, the logic and the outline stay as signed off; pins and placement change where the revision moves the gradient input"
+keep = ["clock_tree", "logic", "outline", "pins"]
+except = ["grad_in_*"]
+reason = "the clock tree, the logic, the outline and every pin but the gradient input's stay as signed off; the revision moves the 515 grad_in_ pins to the east half of the north edge, and placement changes where its repairs add or resize cells"
 
 # revised budgets
 [[timing.port]]
-name = ["jag_in_*"]
+name = ["jag_in_*", "len_in_*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 40]
