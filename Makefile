@@ -49,7 +49,8 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
-  check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic
+  check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic \
+  signoff-base signoff-eco cell-report
 
 all: place
 
@@ -207,15 +208,36 @@ bench:
 bench-quality:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/quality
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds views
-	signoff run $(CONFIG) -D run=$(RUN)
-	$(MAKE) -k checks check-idle-power
-	$(MAKE) eco-signoff BASE_RUN=$(RUN)
+# both revisions: the layouts and views are built one after the other, then
+# the two whole sign-offs run side by side, each with its own checks. Job
+# counts are pinned: 8 for the base and 6 for the revision share 15 cores
+SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 6
 
-# the top-level revision, with its own configuration and checks
+signoff:
+	$(MAKE) gds views RUN=$(RUN)
+	$(MAKE) gds views RUN=$(ECO_RUN) BASE_RUN=$(RUN)
+	$(MAKE) -k -j 2 signoff-base signoff-eco BASE_RUN=$(RUN)
+
+# the base's whole sign-off and own checks, on a built layout
+signoff-base:
+	signoff run $(CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(RUN) \
+	  > $(BUILD)/signoff_$(RUN).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(RUN).log; \
+	  $(MAKE) -k checks check-idle-power RUN=$(RUN) > $(BUILD)/checks_$(RUN).log 2>&1 || status=1; \
+	  grep -h -E '^([a-z_]+: (PASS|FAIL)|floorplan check:)' $(BUILD)/checks_$(RUN).log; exit $$status
+
+# the top-level revision's whole sign-off and own checks, on a built layout
+signoff-eco:
+	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN) -j $(ECO_SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/$(ECO_RUN) > $(BUILD)/signoff_$(ECO_RUN).log 2>&1; status=$$?; \
+	  tail -3 $(BUILD)/signoff_$(ECO_RUN).log; \
+	  $(MAKE) -k check-eco-cells check-eco-scan check-idle-power RUN=$(ECO_RUN) \
+	  > $(BUILD)/checks_$(ECO_RUN).log 2>&1 || status=1; \
+	  grep -h -E '^([a-z_]+: (PASS|FAIL)|floorplan check:)' $(BUILD)/checks_$(ECO_RUN).log; exit $$status
+
+# the top-level revision alone, on a built base
 eco-signoff: eco
-	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN)
-	$(MAKE) -k check-eco-cells check-eco-scan check-idle-power RUN=$(ECO_RUN)
+	$(MAKE) signoff-eco
 
 # idle standard-cell power against full load, on the final netlist with its
 # parasitics; about 25 minutes, so it runs with the sign-off and not in CI
@@ -252,6 +274,11 @@ port-logic:
 	  $(call run_stage,port_logic,$(THREADS)) > $(PNR_DIR)/port_logic_revised.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/port_logic_revised.log; exit 1; }
 	cat $(PNR_DIR)/reports/port_logic_base_budgets.rpt $(PNR_DIR)/reports/port_logic_revised_budgets.rpt
+
+# where the cells go: laid-out standard cells by kind, synthesized cells by unit
+cell-report:
+	$(PYTHON) scripts/cell_report.py $(PNR_DIR)/final.def $(PNR_DIR)/reports/final_hold_cells.rpt $(SYNTH_NETLIST) \
+	  | tee $(PNR_DIR)/reports/cell_report.rpt
 
 # the revision against the base run: share of changed standard cells, the
 # SRAMs' places and the grid's special wiring

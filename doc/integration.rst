@@ -53,11 +53,98 @@ active low, and each is released inside the block through two flops.
 Port timing
 -----------
 
-Each input goes straight to a register and each output comes straight from
-one, with a buffer at the pin, so the top level owns the rest of each budget.
-The two output-side ``tready`` inputs (``tile_out_tready``,
-``grad_out_tready``) are the exception: each drives the load of its output
-register through a short buffer tree. The outside share of the period is:
+The data bits of each stream go straight to a register, through buffers and
+delay cells only, and every output but ``grad_out_tvalid`` comes from a
+register through buffers or an inverter, so the top level owns the rest of
+each budget. The ports below meet logic before their nearest register
+(``make port-logic``, on the routed databases of run ``gate``, the base
+layout, and run ``eco``, the revision). Depth counts the cells on the worst
+path other than buffers, inverters, delay cells and registers. Slack is the
+flow's timer at SS in functional mode, on each layout's extracted parasitics;
+sign-off's slack check read the ``jag_in_tvalid`` path at +6.1 ps on the base
+and -87.7 ps on the base layout with the revised budgets, 2 to 3 ps above
+this timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits that meet logic
+     - Depth
+     - Slack (ps), base layout, base budgets
+     - Base layout, revised budgets
+     - Revised layout, revised budgets
+   * - ``jag_in_tvalid``
+     - 1
+     - 13
+     - +3.2
+     - -90.6
+     - +12.0
+   * - ``jag_in_tlast``
+     - 1
+     - 3
+     - +149.4
+     - +55.6
+     - +55.8
+   * - ``grad_in_tvalid``
+     - 1
+     - 4
+     - +67.0
+     - +67.0
+     - +39.2
+   * - ``grad_in_tlast``
+     - 1
+     - 3
+     - +86.9
+     - +86.9
+     - +68.4
+   * - ``tile_out_tready``
+     - 1
+     - 4
+     - +105.6
+     - +105.6
+     - +105.8
+   * - ``grad_out_tready``
+     - 1
+     - 2
+     - +90.1
+     - +90.1
+     - +90.3
+   * - ``reg_addr``
+     - 16 of 16
+     - 1
+     - +2216.4
+     - +2216.4
+     - +2216.4
+   * - ``reg_wdata``
+     - 19 of 32
+     - 1
+     - +2215.0
+     - +2215.0
+     - +2215.0
+   * - ``reg_req``, ``reg_we``
+     - 1 each
+     - 1
+     - +2223.1, +2215.2
+     - the same
+     - the same
+   * - ``grad_out_tvalid`` (output)
+     - 1
+     - 1
+     - +121.9
+     - +121.9
+     - +127.7
+
+``tile_out_tready`` and ``grad_out_tready`` drive the clock-gate enables of
+their output registers through a short buffer tree, since an AXI4-Stream
+master must know at each edge whether its beat was taken. ``jag_in_tvalid``
+reaches the scatter's 12-bit beat count through a carry chain; it is the
+block's worst setup path at the base budgets. The ``reg_`` inputs meet the
+enable multiplexer of the register that takes them, and have most of their
+4 ns. The lengths (``len_in_``) go straight to registers and keep 171 ps at
+the revised 50%. ``scan_en`` is held low in this mode and not timed here.
+
+The outside share of the period is:
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +152,9 @@ register through a short buffer tree. The outside share of the period is:
    * - Interface
      - Outside share
    * - ``jag_in_``, ``len_in_``, ``tile_out_``
-     - 40% (50% for ``jag_in_`` and ``tile_out_`` after the top-level revision)
+     - 40% (50% for the ``tdata``, ``tvalid`` and ``tlast`` of ``jag_in_``,
+       ``len_in_`` and ``tile_out_`` after the top-level revision; the
+       ``tready`` of each keeps 40%)
    * - ``grad_out_``, ``grad_in_``
      - 45%
    * - ``reg_``

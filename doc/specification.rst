@@ -124,12 +124,61 @@ bounds, so it is computed a beat ahead and registered with the input slice.
 
 Input slices keep a one-entry skid so that ``tready`` can come from a
 register. Output slices keep a second entry, and the sink's ``tready`` drives
-the load of the output register directly. This is the one case in which a port
-input does not go straight to a register: an AXI4-Stream master must know at
+the load of the output register directly: an AXI4-Stream master must know at
 each edge whether its beat was taken. The path from ``tile_out_tready`` and
 ``grad_out_tready`` to the output registers' clock-gate enables is budgeted at
 the ECO's 50% of the period (469 ps at SS), which leaves room for a two-level
 buffer tree to the gates.
+
+The data bits of the streams go straight to a register, through buffers and
+delay cells only, and every output but ``grad_out_tvalid`` comes from one
+through buffers or an inverter (ASAP7's flops give QN only). The ports below
+meet logic before their nearest register. The depth counts the cells on the
+worst path other than buffers, inverters, delay cells and registers; the
+report is ``make port-logic`` on the routed database of run ``gate`` (the
+base layout, commit 199c13a), read by the flow's timer at SS with the base
+budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits that meet logic
+     - Depth
+     - Worst register
+   * - ``jag_in_tvalid``
+     - 1
+     - 13
+     - ``u_scatter.beats_taken[11]``: the scatter's 12-bit beat count, through
+       a carry chain
+   * - ``jag_in_tlast``
+     - 1
+     - 3
+     - ``u_scatter.u_ready.q``, the input slice's ready
+   * - ``grad_in_tlast``
+     - 1
+     - 3
+     - ``u_grad_write.stream_ended``
+   * - ``grad_in_tvalid``
+     - 1
+     - 4
+     - ``u_grad_write.u_ready.q``, the input slice's ready
+   * - ``tile_out_tready``, ``grad_out_tready``
+     - 1 each
+     - 4, 2
+     - the output registers' clock-gate enables (above)
+   * - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_we``
+     - 16 of 16, 19 of 32, 1, 1
+     - 1
+     - ``u_regs`` registers with an enable, through its multiplexer
+   * - ``grad_out_tvalid`` (output)
+     - 1
+     - 1
+     - ``u_gather.u_build.u_out_valid.q``, one gate before the pin
+
+The integration notes (Port timing) give the slack of each at the base and
+the revised budgets. The RTL stays as frozen, so these paths are timed, not
+removed.
 
 Clocks, resets and modes
 ------------------------
@@ -319,7 +368,106 @@ um2 after the scan swap, and the 18 SRAMs take 11,938 um2. At 46% utilization
 and 1.4:1 the core is 201.312 x 282.690 um and the die, with a margin of 1.08
 um, 203.472 x 284.850 um (one site wider than at 5589b9c). This is 59% above
 the estimate of about 50,000 cells; the records
-Lane count and Queue structure (runs/) give where the cells are.
+Lane count and Queue structure (runs/) give why.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+``make cell-report`` (``scripts/cell_report.py``) counts the standard cells of
+a routed layout by kind, from its final DEF and hold-cell report, and the
+synthesized cells by unit, from the flat synthesis netlist: a cell belongs to
+the unit in its own name, else to that of the net it drives, else to that of
+the nearest cell it feeds. The figures below are of run ``gate`` (commit
+199c13a); the laid-out count is 104,462 standard cells without taps and fill.
+
+.. list-table:: Laid-out standard cells, run ``gate``
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Share
+   * - Logic (gates, inverters, adders, tie cells)
+     - 62,192
+     - 59.5%
+   * - Flops
+     - 21,809
+     - 20.9%
+   * - Clock gates
+     - 214
+     - 0.2%
+   * - Clock-tree buffers
+     - 1,215
+     - 1.2%
+   * - Hold cells
+     - 12,009
+     - 11.5%
+   * - ... on scan inputs
+     - 7,103
+     -
+   * - ... on SRAM inputs
+     - 2,362
+     -
+   * - ... on data inputs
+     - 1,861
+     -
+   * - ... on other pins
+     - 683
+     -
+   * - Other buffers (ports, slew and setup repair)
+     - 7,023
+     - 6.7%
+
+.. list-table:: Synthesized cells by unit (79,536 without the SRAMs)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+     - Flops
+   * - ``u_scatter``
+     - 30,315
+     - 38.1%
+     - 6,688
+   * - ``u_gather``
+     - 21,377
+     - 26.9%
+     - 5,956
+   * - ``u_readout``
+     - 9,266
+     - 11.7%
+     - 3,273
+   * - ``u_grad_write``
+     - 6,713
+     - 8.4%
+     - 2,539
+   * - ``u_bank_array``
+     - 5,792
+     - 7.3%
+     - 2,224
+   * - ``u_offset``
+     - 1,492
+     - 1.9%
+     - 585
+   * - ``u_ctrl``
+     - 1,072
+     - 1.3%
+     - 233
+   * - ``u_regs``
+     - 726
+     - 0.9%
+     - 219
+   * - ``u_arbiter``
+     - 438
+     - 0.6%
+     - 88
+   * - reset synchronisers and the datapath clock gate
+     - 9
+     - 0.0%
+     - 4
+   * - not traced to a unit (no named net or cell downstream)
+     - 2,336
+     - 2.9%
+     - 0
 
 Top-level revision
 ------------------
@@ -332,31 +480,46 @@ makes three changes:
   north edge, on M5, one every 0.19 um from x = 103.7 to 201.5 um. The north
   bank row below them blocks M1 to M4 only, so their wires cross it on M5 and
   above.
-- The input budget of ``jag_in_tdata``, ``tvalid`` and ``tlast`` tightens from
-  40% to 50% of the period outside the block.
+- The input budget of the jagged input, values and lengths (``jag_in_tdata``,
+  ``tvalid``, ``tlast`` and ``len_in_tdata``, ``tvalid``, ``tlast``), tightens
+  from 40% to 50% of the period outside the block. The locked limits group
+  the two streams as the jagged input, and the embedding lookup sends them
+  together.
 - The output budget of ``tile_out_tdata``, ``tvalid`` and ``tlast`` tightens
   from 40% to 50%.
 
 The handshake signals in the opposite direction (``jag_in_tready``,
-``tile_out_tready``) keep 40%. Port latencies do not change.
+``len_in_tready``, ``tile_out_tready``) keep 40%. Port latencies do not
+change.
 
 The script (``flow/eco.tcl``, constraints in ``eco/constraints/``) reads the
-base database with its parasitics, moves the pins, removes the moved nets'
-wires, and repairs on global routes: slew on the long pin nets, setup on the
-failing paths alone (``-few_cells``), and hold without a margin, although
-the repair still pads endpoints that meet hold too narrowly. Registers,
-clock gates and clock nets are marked ``dont_touch``, so the clock tree is
-unchanged, no register is added and every scan chain keeps its order. Only
-new and resized cells are legalised, and only the changed nets are routed
-again. At most 5% of the standard cells may be added, resized or moved (own
-check ``eco_cells_pct``). The revision has its own sign-off configuration with
-the same limits, the revised budgets and a ``[frozen]`` table that holds the
-clock tree, the logic and the outline to the base run.
+base database with its extracted parasitics, holds the clock tree's cells and
+sinks in place, moves the pins, and routes and extracts the moved nets alone,
+so every other net is timed on its extracted wires throughout. It then
+repairs on extracted parasitics, one pass a mode: slew where it fails, setup
+on the paths under a 12 ps margin by sizing and buffering, with no cell moved,
+no logic rebuilt and no register copied, and hold only at ends that miss, with
+no padding of ends that meet it. Each round routes and extracts the changed
+nets again. Registers, clock gates and clock nets are also marked
+``dont_touch``, so the clock tree is unchanged, no register is added and every
+scan chain keeps its order.
 
-With the base SDC the revised budgets failed by 89.7 ps on the base layout, on
-``jag_in_tvalid`` through the scatter's 12-bit beat count. The setup repair
-mends this by sizing 26 cells of that path, and the revision closes with the
-figures of the record Top-level revision (runs/).
+Three checks hold the revision to the base run. The own check
+``eco_cells_pct`` compares the final DEFs: at most 5% of the standard cells
+added, resized, moved or removed, the 18 SRAMs at the base's places and
+orientations, and the grid's special wiring unchanged. ``make
+check-eco-scan`` shifts the base's 17 chains through the revision's routed
+netlist. The revision's sign-off configuration has the same limits, the
+revised budgets and a ``[frozen]`` table that holds the clock tree, the logic,
+the outline and every pin but the 515 moved ones to the base run.
+
+On the base layout the revised budgets fail by 87.7 ps in sign-off's timer
+(the flow's reads 89.7), at four bits of the scatter's beat count, from
+``jag_in_tvalid``; the lengths keep 171 ps at 50%, since they go straight to
+registers. The slew repair buffers 5 of the long pin nets, the setup repair
+mends the beat-count path by sizing (17 cells end with another size than in
+the base), no hold cell is added, and the revision closes with the figures of
+the record Top-level revision (runs/).
 
 Verification
 ------------
