@@ -146,7 +146,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
 # hand-off views
 # each corner in a session of its own; the slow one also writes the LEF, the
 # netlist, the SDC and copies of the SPEF and GDS
-VIEW_CORNERS := slow typical fast
+VIEW_CORNERS := slow typical fast func shift
 VIEW_DIR := $(PNR_DIR)/views
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(corner).done)

@@ -193,7 +193,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of a run from its final database into
-``build/pnr/RUN/views``:
+``build/pnr/RUN/views``, one tool session for each corner and each mode. Both
+revisions have them: ``make gds views`` gives the base (run ``main`` by
+default; the recorded base is run ``gate``, commit 199c13a), and ``make eco``
+builds the base and then the revision with its views (run ``eco``). None of
+them is committed; ``make signoff`` builds both sets.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +208,28 @@ Views
      - the layout, merged with the cells' GDS; the SRAM cells are empty, to be
        filled from the SRAMs' own GDS at the top
    * - ``chartres_jde.lef``
-     - abstract with pins and obstructions on the occupied layers
+     - abstract with pins and obstructions on the occupied layers; in the
+       revision's, the ``grad_in_`` pins lie on M5 on the east half of the
+       north edge
    * - ``chartres_jde_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - extracted timing model of each corner, each written in a session of
        its own
    * - ``chartres_jde.v``
-     - netlist without filler, decap and tap cells
-   * - ``chartres_jde.spef``
-     - parasitics of the routed nets
-   * - ``chartres_jde.sdc``
-     - the functional constraints as read after the tree was built, with the
-       port budgets counted from the mean clock arrival (``-reference_pin``)
+     - netlist without filler, decap and tap cells; the SRAMs are instances
+       of ``fakeram_256x64`` and ``fakeram7_256x32``
+   * - ``chartres_jde_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed nets for each corner; ASAP7 has one set of
+       extraction rules, so the three files hold the same extraction
+   * - ``chartres_jde_func.sdc``, ``chartres_jde_shift.sdc``
+     - the constraints of each sign-off mode as read after the tree was
+       built, driver and loads included, with the port budgets counted from
+       the mean clock arrival on the extracted wires; the revision's carry
+       its 50% budgets
+
+The SRAMs enter every view as black boxes: their LEF gives the pins and
+obstructions in the block's LEF and GDS, and their typical-only Liberty view
+(``fakeram_256x64.lib``, ``fakeram7_256x32.lib`` from the platform) is read at
+every corner when the timing models are extracted.
 
 The timing models are written without a driving cell on the inputs, because
 one on the clock port would enter every arc. They leave out the crossings'
