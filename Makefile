@@ -50,7 +50,7 @@ STAMP := $(PYTHON) scripts/stamp.py
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
   check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic \
-  signoff-base signoff-eco cell-report
+  signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report
 
 all: place
 
@@ -209,30 +209,52 @@ bench-quality:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/quality
 
 # both revisions: the layouts and views are built one after the other, then
-# the two whole sign-offs run side by side, each with its own checks. Job
-# counts are pinned: 8 for the base and 6 for the revision share 15 cores
+# the two whole sign-offs run side by side, each followed by its own checks.
+# Job counts are pinned: 8 for the base and 6 for the revision share 15
+# cores. Side by side, the two runs' memory rose above 48 GB (one was killed
+# at 8 and 5 jobs), so the machine needs swap for it (32 GB served); with
+# SIGNOFF_SERIAL=1 the sign-offs run one after the other instead, each beside
+# the other revision's own checks, which takes about 2.5 hours longer
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 6
+SIGNOFF_SERIAL ?= 0
 
 signoff:
 	$(MAKE) gds views RUN=$(RUN)
 	$(MAKE) gds views RUN=$(ECO_RUN) BASE_RUN=$(RUN)
+ifeq ($(SIGNOFF_SERIAL),1)
+	status=0; \
+	$(MAKE) -k -j 2 signoff-run-base checks-eco BASE_RUN=$(RUN) || status=1; \
+	$(MAKE) -k -j 2 signoff-run-eco checks-base BASE_RUN=$(RUN) ECO_SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+else
 	$(MAKE) -k -j 2 signoff-base signoff-eco BASE_RUN=$(RUN)
+endif
 
 # the base's whole sign-off and own checks, on a built layout
 signoff-base:
+	status=0; $(MAKE) signoff-run-base || status=1; $(MAKE) checks-base || status=1; exit $$status
+
+signoff-run-base:
 	signoff run $(CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(RUN) \
-	  > $(BUILD)/signoff_$(RUN).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(RUN).log; \
-	  $(MAKE) -k checks check-idle-power RUN=$(RUN) > $(BUILD)/checks_$(RUN).log 2>&1 || status=1; \
+	  > $(BUILD)/signoff_$(RUN).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(RUN).log; exit $$status
+
+checks-base:
+	$(MAKE) -k checks check-idle-power RUN=$(RUN) > $(BUILD)/checks_$(RUN).log 2>&1; status=$$?; \
 	  grep -h -E '^([a-z_]+: (PASS|FAIL)|floorplan check:)' $(BUILD)/checks_$(RUN).log; exit $$status
 
 # the top-level revision's whole sign-off and own checks, on a built layout
 signoff-eco:
+	status=0; $(MAKE) signoff-run-eco || status=1; $(MAKE) checks-eco || status=1; exit $$status
+
+signoff-run-eco:
 	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN) -j $(ECO_SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/$(ECO_RUN) > $(BUILD)/signoff_$(ECO_RUN).log 2>&1; status=$$?; \
-	  tail -3 $(BUILD)/signoff_$(ECO_RUN).log; \
-	  $(MAKE) -k check-eco-cells check-eco-scan check-idle-power RUN=$(ECO_RUN) \
-	  > $(BUILD)/checks_$(ECO_RUN).log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff_$(ECO_RUN).log; exit $$status
+
+checks-eco:
+	$(MAKE) -k check-eco-cells check-eco-scan check-idle-power RUN=$(ECO_RUN) \
+	  > $(BUILD)/checks_$(ECO_RUN).log 2>&1; status=$$?; \
 	  grep -h -E '^([a-z_]+: (PASS|FAIL)|floorplan check:)' $(BUILD)/checks_$(ECO_RUN).log; exit $$status
 
 # the top-level revision alone, on a built base
