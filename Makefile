@@ -218,6 +218,10 @@ bench-quality:
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 6
 SIGNOFF_SERIAL ?= 0
+# extra options of each whole run, for example ECO_SIGNOFF_FLAGS=--record to
+# write the revision's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds views RUN=$(RUN)
@@ -236,7 +240,7 @@ signoff-base:
 	status=0; $(MAKE) signoff-run-base || status=1; $(MAKE) checks-base || status=1; exit $$status
 
 signoff-run-base:
-	signoff run $(CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(RUN) \
+	signoff run $(CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(RUN) \
 	  > $(BUILD)/signoff_$(RUN).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(RUN).log; exit $$status
 
 checks-base:
@@ -249,7 +253,7 @@ signoff-eco:
 
 signoff-run-eco:
 	signoff run signoff/$(DESIGN)_eco.toml -D run=$(ECO_RUN) -D base=$(BASE_RUN) -j $(ECO_SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_DIR)/$(ECO_RUN) > $(BUILD)/signoff_$(ECO_RUN).log 2>&1; status=$$?; \
+	  $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(ECO_RUN) > $(BUILD)/signoff_$(ECO_RUN).log 2>&1; status=$$?; \
 	  tail -3 $(BUILD)/signoff_$(ECO_RUN).log; exit $$status
 
 checks-eco:
