@@ -268,7 +268,7 @@ eco-signoff: eco
 # idle standard-cell power against full load, on the final netlist with its
 # parasitics; about 25 minutes, so it runs with the sign-off and not in CI
 check-idle-power: $(PNR_DIR)/final.def
-	SIMULATOR='$(power_simulator)' $(PYTHON) scripts/check_idle_power.py $(PNR_DIR) --build $(BUILD)/checks/idle_power
+	SIMULATOR='$(power_simulator)' $(PYTHON) scripts/check_idle_power.py $(PNR_DIR) --build $(BUILD)/checks/idle_power_$(RUN)
 
 # own checks of the layout and the RTL
 CHECK_ENV = SIMULATOR='$(check_simulator)'
