@@ -99,6 +99,60 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_modes eco_pins
 report_hold_cells eco_base
 
+# slew on the moved pins' nets
+# the pins now lie up to 150 um from their first cells. Sign-off's timer
+# reads the slew of a port-driven net up to 5% above this extraction: in the
+# first release run three such loads read 326 ps at SS against the 320 ps
+# limit, where this timer read 308 to 311 ps. The moved nets are repaired to
+# a 10% slew margin, with every other net held, so that the base's nets and
+# its delay cells stay as they are; the buffered nets are routed and
+# extracted again before the timing repairs
+proc pin_net_loads {block} {
+  set loads [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[string match grad_in_* [$bterm getName]]} {
+      set net [$bterm getNet]
+      dict set loads [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]]
+    }
+  }
+  return $loads
+}
+set pin_nets [pin_net_loads $block]
+set others {}
+foreach net [$block getNets] {
+  if {![dict exists $pin_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend others $net
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin [setting ECO_PIN_SLEW_MARGIN 10]
+foreach net $others {
+  $net setDoNotTouch 0
+}
+detailed_placement
+set pin_buffered 0
+dict for {name loads} [pin_net_loads $block] {
+  if {$loads ne [dict get $pin_nets $name]} {
+    incr pin_buffered
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "grad_in nets buffered for slew: $pin_buffered"
+tee -variable ::groute_log {global_route -end_incremental}
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+  stage_fail "the global route after the pins' slew repair leaves $overflow gcell edges over capacity"
+}
+detailed_route -output_drc $report_dir/eco_pin_slew_drc.rpt -verbose 1
+finish_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_modes eco_pin_slew
+
 # repairs on extracted wires
 # setup only on the paths under the margin, by sizing and buffering, with no
 # cell moved, no logic rebuilt and no register copied; hold only where an end
