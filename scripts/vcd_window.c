@@ -79,6 +79,11 @@ int main(int argc, char **argv)
 
   while (fgets(line, sizeof line, in)) {
     if (header) {
+      /* the bench's real variables carry no power, and the power reader
+         stopped ('stoll') on windows whose real variables had the
+         identifiers ##2! and $#2!: they are left out */
+      if (strncmp(line, "$var real ", 10) == 0)
+        continue;
       fputs(line, out);
       if (strncmp(line, "$enddefinitions", 15) == 0)
         header = 0;
@@ -128,7 +133,9 @@ int main(int argc, char **argv)
       scalars[slot] = line[0];
       break;
     }
-    case 'b': case 'B': case 'r': case 'R': {
+    case 'r': case 'R':
+      continue;
+    case 'b': case 'B': {
       char *space = strchr(line, ' ');
       if (!space) {
         fprintf(stderr, "vcd_window: unreadable change %s", line);
