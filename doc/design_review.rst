@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-R2-1 to R2-5, and the change after the RTL freeze is kept as C-1. Each finding is kept here with the fix that the design carries
-and the test or run that covers it. Test names are runs of the testbench
+R2-1 to R2-5, and the change after the RTL freeze is kept as C-1. Findings
+on the top-level revision's first closure are E-1 to E-4, and E-5 is the
+failure of the first release run. Each finding is
+kept here with the fix that the design carries and the test or run that
+covers it. Test names are runs of the testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -142,3 +145,66 @@ and the test or run that covers it. Test names are runs of the testbench
        and either output's ``tvalid``; the counters take the flags only while
        ``core_busy`` is high, as the interface document says they count.
      - own check ``idle_power_pct``; every bench run
+   * - E-1
+     - The revision tightened only ``jag_in_tdata``, ``tvalid`` and
+       ``tlast`` to 50%, but the lengths (``len_in_``) come with the values
+       from the embedding lookup, and the locked limits group both as the
+       jagged input: an integrator who gave the lengths 50% had inputs timed
+       at 40% only.
+     - serious
+     - ``len_in_tdata``, ``tvalid`` and ``tlast`` at 50% in
+       ``eco/constraints`` and in the revision's sign-off configuration; the
+       ``tready`` outputs keep 40%. Timed on the base layout first: the
+       lengths go straight to registers and keep 173 ps in the flow.
+     - whole sign-off of run ``eco`` in the release run; ``make
+       port-logic``
+   * - E-2
+     - The revision's script retimed every net on global-route estimates
+       after reading the base's extracted parasitics, and its hold repair
+       padded 1,372 endpoints that met hold with 1,137 delay cells, although
+       only the pin nets and 26 cells changed (1.43% of the cells changed).
+     - serious
+     - The moved nets are routed and extracted before any repair; repairs
+       run on extracted parasitics, setup under a 12 ps margin with no cell
+       moved, hold only at ends that miss, with no padding. The revision
+       adds 12 buffers on pin nets (E-5) and resizes 17 cells (0.04%), and
+       no delay cell.
+     - own check ``eco_cells_pct``; hold in sign-off's ``slack`` at FF
+   * - E-3
+     - "All other pins stay fixed" and "SRAMs and grid stay fixed" were not
+       checked: the ``[frozen]`` table held the clock tree, the logic and
+       the outline only.
+     - moderate
+     - ``[frozen]`` keeps the pins too, with the 515 moved ``grad_in_`` pins
+       as its listed exception. The own check compares the 18 SRAMs'
+       masters, places and orientations and the grid's special wiring with
+       the base run, and fails on a bad case of each kind.
+     - sign-off's ``frozen``; ``eco_cells_pct`` with
+       ``tests/cases/eco_cells_bad``
+   * - E-4
+     - The specification and integration notes said that every input goes
+       straight to a register but the two output-side ``tready`` inputs,
+       while the base's worst setup path starts at ``jag_in_tvalid`` and runs
+       through the scatter's 12-bit beat count, and ``jag_in_tlast`` also
+       meets logic first.
+     - moderate
+     - The RTL stays frozen. Both documents list every port that meets logic
+       before its nearest register, with its depth and its slack at the base
+       and revised budgets, from ``make port-logic`` on the routed
+       databases.
+     - ``make port-logic`` on runs ``main`` and ``eco`` of the release run
+   * - E-5
+     - In the first release run the revision failed sign-off's
+       ``electrical`` check: three loads of moved ``grad_in_tdata`` nets
+       read up to 0.3263 ns of slew at SS against 0.32 ns. The pins lie up
+       to 150 um from their first cells, and the flow's timer read 311 ps at
+       most, so neither its limit report nor its repair saw them.
+     - serious
+     - The revision's script repairs the ``grad_in_`` nets alone to a 10%
+       slew margin, with every other net held, then routes and extracts
+       them before the timing repairs: 12 nets buffered, worst load 285 ps
+       in the flow. A delay cell of the base on an SRAM address input below
+       the new wires, ``hold20436``, reads 0.3198 ns at its output at SS in
+       sign-off (at most 0.2841 ns in the base); it is listed as a weakness
+       of the revision.
+     - sign-off's ``electrical`` on run ``eco`` of the second release run

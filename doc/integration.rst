@@ -57,8 +57,9 @@ The data bits of each stream go straight to a register, through buffers and
 delay cells only, and every output but ``grad_out_tvalid`` comes from a
 register through buffers or an inverter, so the top level owns the rest of
 each budget. The ports below meet logic before their nearest register
-(``make port-logic``, on the routed databases of run ``gate``, the base
-layout, and run ``eco``, the revision). Depth counts the cells on the worst
+(``make port-logic``, on the routed databases of the release runs: run
+``main``, the base layout, of commit 067e19a, which run ``gate`` equals, and
+run ``eco``, the revision, of commit 123f9b6). Depth counts the cells on the worst
 path other than buffers, inverters, delay cells and registers. Slack is the
 flow's timer at SS in functional mode, on each layout's extracted parasitics;
 sign-off's slack check read the ``jag_in_tvalid`` path at +6.1 ps on the base
@@ -79,37 +80,37 @@ this timer.
      - 13
      - +3.2
      - -90.6
-     - +12.0
+     - +13.8
    * - ``jag_in_tlast``
      - 1
      - 3
      - +149.4
      - +55.6
-     - +55.8
+     - +54.6
    * - ``grad_in_tvalid``
      - 1
      - 4
      - +67.0
      - +67.0
-     - +39.2
+     - +37.9
    * - ``grad_in_tlast``
      - 1
      - 3
      - +86.9
      - +86.9
-     - +68.4
+     - +66.8
    * - ``tile_out_tready``
      - 1
      - 4
      - +105.6
      - +105.6
-     - +105.8
+     - +104.5
    * - ``grad_out_tready``
      - 1
      - 2
      - +90.1
      - +90.1
-     - +90.3
+     - +89.0
    * - ``reg_addr``
      - 16 of 16
      - 1
@@ -133,7 +134,7 @@ this timer.
      - 1
      - +121.9
      - +121.9
-     - +127.7
+     - +117.9
 
 ``tile_out_tready`` and ``grad_out_tready`` drive the clock-gate enables of
 their output registers through a short buffer tree, since an AXI4-Stream
@@ -195,9 +196,13 @@ Views
 ``make views`` writes the hand-off views of a run from its final database into
 ``build/pnr/RUN/views``, one tool session for each corner and each mode. Both
 revisions have them: ``make gds views`` gives the base (run ``main`` by
-default; the recorded base is run ``gate``, commit 199c13a), and ``make eco``
-builds the base and then the revision with its views (run ``eco``). None of
-them is committed; ``make signoff`` builds both sets.
+default), and ``make eco`` builds the base and then the revision with its
+views (run ``eco``). None of them is committed; ``make signoff`` builds both
+sets. Release run 2 (``make signoff`` from a clean checkout of commit
+123f9b6, runs/release.rst) built both, from runs ``main`` and ``eco``: in the
+revision's LEF the 515 ``grad_in_`` pins lie on M5 at the north edge between
+x = 103.74 and 201.47 um, the east half of the 203.472 um width, and in the
+base's on the north half of the east edge.
 
 .. list-table::
    :header-rows: 1

@@ -135,9 +135,9 @@ delay cells only, and every output but ``grad_out_tvalid`` comes from one
 through buffers or an inverter (ASAP7's flops give QN only). The ports below
 meet logic before their nearest register. The depth counts the cells on the
 worst path other than buffers, inverters, delay cells and registers; the
-report is ``make port-logic`` on the routed database of run ``gate`` (the
-base layout, commit 199c13a), read by the flow's timer at SS with the base
-budgets:
+report is ``make port-logic`` on the routed database of run ``main`` of the
+release run (the base layout, commit 067e19a; run ``gate`` of commit 199c13a
+read the same), by the flow's timer at SS with the base budgets:
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +377,13 @@ Where the cells go
 a routed layout by kind, from its final DEF and hold-cell report, and the
 synthesized cells by unit, from the flat synthesis netlist: a cell belongs to
 the unit in its own name, else to that of the net it drives, else to that of
-the nearest cell it feeds. The figures below are of run ``gate`` (commit
-199c13a); the laid-out count is 104,462 standard cells without taps and fill.
+the nearest cell it feeds. The figures below are of run ``main`` of the
+release runs (``make signoff`` from clean checkouts of commits 067e19a and
+123f9b6, which build the same base; runs/release.rst), and equal those of run
+``gate`` (commit 199c13a); the
+laid-out count is 104,462 standard cells without taps and fill.
 
-.. list-table:: Laid-out standard cells, run ``gate``
+.. list-table:: Laid-out standard cells, run ``main`` of the release run
    :header-rows: 1
 
    * - Kind
@@ -495,8 +498,11 @@ change.
 The script (``flow/eco.tcl``, constraints in ``eco/constraints/``) reads the
 base database with its extracted parasitics, holds the clock tree's cells and
 sinks in place, moves the pins, and routes and extracts the moved nets alone,
-so every other net is timed on its extracted wires throughout. It then
-repairs on extracted parasitics, one pass a mode: slew where it fails, setup
+so every other net is timed on its extracted wires throughout. It repairs
+the moved pins' nets alone to a 10% slew margin, since sign-off reads a
+port-driven net's slew up to 5% above the flow's extraction, and routes and
+extracts them again. It then repairs on extracted parasitics, one pass a
+mode: slew where it fails, setup
 on the paths under a 12 ps margin by sizing and buffering, with no cell moved,
 no logic rebuilt and no register copied, and hold only at ends that miss, with
 no padding of ends that meet it. Each round routes and extracts the changed
@@ -516,7 +522,7 @@ the outline and every pin but the 515 moved ones to the base run.
 On the base layout the revised budgets fail by 87.7 ps in sign-off's timer
 (the flow's reads 89.7), at four bits of the scatter's beat count, from
 ``jag_in_tvalid``; the lengths keep 171 ps at 50%, since they go straight to
-registers. The slew repair buffers 5 of the long pin nets, the setup repair
+registers. The pins' slew repair buffers 12 of the long pin nets, the setup repair
 mends the beat-count path by sizing (17 cells end with another size than in
 the base), no hold cell is added, and the revision closes with the figures of
 the record Top-level revision (runs/).

@@ -101,7 +101,7 @@ routing.
      - 0 router violations
      - 28,089
      - Idle power, Sign-off of run gate
-   * - ``eco``
+   * - ``eco`` (first script)
      - 58c95e9 (the script), on run ``gate``
      - GDS, whole sign-off stopped in its shift-mode audit (24 checks pass)
      - -89.7 before the script (revised budgets on run ``gate``); +18.7 final
@@ -111,3 +111,69 @@ routing.
      - 0 router violations
      - 28,169
      - Top-level revision
+   * - ``eco2``
+     - repair on extracted wires without a setup margin, on run ``gate``
+     - GDS
+     - -89.7 before the script; +1.8 final
+     - 0
+     - +11.8 at FF
+     - 0
+     - 0 router violations
+     - 28,091
+     - Top-level revision
+   * - ``eco3``
+     - as ``eco2`` with a 12 ps setup margin
+     - GDS; sign-off's ``frozen`` failed (an SRAM clock buffer moved 0.27 um)
+     - +16.2 final
+     - 0
+     - +11.8 at FF
+     - 0
+     - 0 router violations
+     - 28,091
+     - Top-level revision
+   * - ``eco``
+     - 39dbfd6 (the script), on run ``gate``; again in release run 1 (067e19a)
+       on run ``main``
+     - GDS; the whole sign-off on run ``gate`` was cut off when the machine
+       restarted; in release run 1: SIGNOFF FAIL, ``electrical`` only (3 pins
+       over the slew limit at SS)
+     - +12.8 final (+10.4 in sign-off)
+     - 0
+     - +11.8 at FF (+11.1 in sign-off)
+     - 0
+     - 0 router violations
+     - 28,091
+     - Top-level revision, Release runs
+   * - ``main`` (release run 1)
+     - 067e19a, from a clean checkout
+     - GDS, views; whole sign-off stopped after 20 passing checks, to free
+       the machine for release run 2; own checks pass
+     - +4.1 final
+     - 0
+     - +11.8 at FF
+     - 0
+     - 0 router violations
+     - 28,089
+     - Release runs
+   * - ``main`` (release run 2)
+     - 123f9b6, from a clean checkout
+     - GDS, views, whole sign-off: SIGNOFF PASS, record compared
+     - +4.1 final (+6.1 in sign-off)
+     - 0
+     - +11.8 at FF (+11.3 in sign-off)
+     - 0
+     - 0 router violations
+     - 28,089
+     - Release runs
+   * - ``eco`` (release run 2)
+     - 123f9b6, from a clean checkout, on run ``main``
+     - GDS, views, whole sign-off: SIGNOFF PASS, recorded; the idle-power
+       check could not read its windows (fixed in 7cb0631: 6.1%)
+     - +15.9 final (+14.1 in sign-off)
+     - 0
+     - +11.8 at FF (+10.9 in sign-off)
+     - 0
+     - 0 router violations
+     - 28,091
+     - Top-level revision, Release runs
+

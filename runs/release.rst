@@ -1,0 +1,194 @@
+Release runs
+============
+
+A release run rebuilds both revisions from a clean checkout with one ``make
+signoff`` and signs both off, as a new user would: the project cloned into a
+new folder, ``build/`` linked to an empty folder, on 15 cores with 47 GB of
+memory and 32 GB of swap. Runs 1 and 2 used ``make signoff
+ECO_SIGNOFF_FLAGS=--record``: the base's sign-off compares its figures with
+runs/signoff.csv, and the revision's writes its own, since the file held none
+of the revision before. Run 3 used ``make signoff`` alone. The clone has no locked limits beside it, so the
+sign-off's ``lock`` check reads N/A there; ``signoff lock`` in the working
+checkout passed at the same commits.
+
+Release run 1 (commit 067e19a): the revision failed
+----------------------------------------------------
+
+Started 2026-12-22 at 02:10:17 UTC. Synthesis, the base layout to GDS and its
+views ended at 02:16, the revision and its views at 02:20, and both whole
+sign-offs started then, side by side (8 and 6 jobs).
+
+- At 02:37 the checkout was moved forward to commit 58ba128, which changes
+  only the Makefile: each run's idle-power check gets a build folder of its
+  own. In commit 067e19a the two checks shared one folder, and ``make
+  signoff`` starts them side by side, so they could have overlapped. No
+  built file depends on the Makefile.
+- The revision's sign-off ended at 03:32 in SIGNOFF FAIL, on ``electrical``
+  alone (27 checks passed, the timing audits ``sdc``, ``constrained``,
+  ``clocks`` and ``exceptions`` among them):
+
+  ::
+
+     fail slew/func/SS: 3 pins over; worst hold23062/A 0.3263 ns (at most 0.32), hold22943/A 0.3257 ns (at most 0.32)
+
+  The cause and the fix are in the record Top-level revision (runs/) and in
+  the design review (E-5).
+- The base's sign-off had passed its first 20 checks (``corners`` at 02:45;
+  nothing had failed) when it was stopped at 03:13 to free the machine for
+  release run 2, which signs off the same base layout again.
+- The own checks ran to the end and all passed:
+
+  ::
+
+     reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+     utilization_pct: PASS, 45.99% (cells 14234.6 um2, macros 11938.1 um2, core 56908.9 um2), target 46% within 1 point
+     floorplan check: 29 passed, 0 failed
+     slvt_pct: PASS, 4.7% SLVT (4212 of 89071 standard cells, LVT 14038, RVT 70821), limit 32%
+     scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+     idle_power_pct: PASS, 6.1% (idle 1.876 mW, load 30.760 mW), limit 15%
+     eco_cells_pct: PASS, 0.04% (5 added, 17 resized, 23 moved, 0 removed of 104462 standard cells), limit 5%
+     eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+     eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+     scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+     idle_power_pct: PASS, 6.1% (idle 1.890 mW, load 30.892 mW), limit 15%
+
+- ``make signoff`` ended at 03:46 with exit status 2.
+
+Its layouts equal the recorded runs ``gate`` and ``eco`` of commits 199c13a
+and 39dbfd6 in every figure that the flow reports (setup +4.1 and +12.8 ps at
+SS, hold +11.8 ps at FF, 28,089 and 28,091 um2).
+
+Release run 2 (commit 123f9b6): both sign-offs passed, one own check stopped
+----------------------------------------------------------------------------
+
+Commit 123f9b6 adds the slew repair of the moved pins' nets to the revision's
+script; nothing else differs from the first run's final commit. Started
+2026-12-22 at 03:12:48 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 03:13:01
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 03:13:05, 03:13:25, 03:14:18, 03:15:10, 03:15:16
+   * - Base GDS and views
+     - 03:17:50, 03:18:23
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 03:19:15, 03:19:19
+   * - Revision GDS and views
+     - 03:21:55, 03:22:25
+   * - Base sign-off (8 jobs): SIGNOFF PASS, record compared
+     - 04:32:31
+   * - Revision sign-off (6 jobs): SIGNOFF PASS, recorded
+     - 04:34:10
+   * - ``make signoff`` as a whole, own checks included: exit status 2
+     - 04:44:48
+
+.. list-table:: The flow's figures of the final databases
+   :header-rows: 1
+
+   * - Figure
+     - Run ``main``
+     - Run ``eco``
+   * - Setup at SS
+     - +4.1 ps
+     - +15.9 ps
+   * - Hold at FF
+     - +11.8 ps
+     - +11.8 ps
+   * - Design area
+     - 28,089 um2
+     - 28,091 um2
+   * - Router violations
+     - 0
+     - 0
+
+The verdicts:
+
+::
+
+   SIGNOFF PASS chartres_jde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chartres_jde_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The base's ``record`` check passed 20 of 20 items against runs/signoff.csv;
+the revision's wrote its 18 figures there (committed in 6dba329). Lines of the
+two reports:
+
+::
+
+   base      setup/func/SS     0.006105 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   base      hold/func/FF      0.011266 ns, jag_in_tdata[457] to u_scatter.g_input[1].data[457]$_DFF_P_/D
+   base      slew/func/SS      0 pins over; worst scan_enable_chain_14_leaf_2_buffer/A 0.2841 ns (at most 0.32)
+   base      drop/VDD, VSS     2.6514 %, 2.3254 % (at most 3)
+   base      power total       111.4 mW on the run test=workload, mode func, corner TT
+   revision  setup/func/SS     0.014061 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.010875 ns, jag_in_tdata[457] to u_scatter.g_input[1].data[457]$_DFF_P_/D
+   revision  slew/func/SS      0 pins over; worst hold20436/Y 0.3198 ns (at most 0.32)
+   revision  drop/VDD, VSS     2.7293 %, 2.4679 % (at most 3)
+   revision  power total       111.5 mW on the run test=workload, mode func, corner TT
+   revision  frozen            clock_tree, logic, outline, pins: 0 changes; 0 frozen.except names that match no change
+   both      port_skew/func/SS/clk  0.0359 and 0.0356 ns (at most 0.0469), 0 of 3438 port registers over
+   both      goals             die_area_um2 57959 (at most 57959)
+
+The own checks:
+
+::
+
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   utilization_pct: PASS, 45.99% (cells 14234.6 um2, macros 11938.1 um2, core 56908.9 um2), target 46% within 1 point
+   floorplan check: 29 passed, 0 failed
+   slvt_pct: PASS, 4.7% SLVT (4212 of 89071 standard cells, LVT 14038, RVT 70821), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.1% (idle 1.876 mW, load 30.760 mW), limit 15%
+   eco_cells_pct: PASS, 0.04% (12 added, 17 resized, 15 moved, 0 removed of 104462 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: FAIL, power analysis of the load window exited with 1, see build/checks/idle_power_eco/load_power.rpt
+
+The revision's idle-power check failed as a check that could not run: the
+power reader stopped with ``Error: window_power.tcl, 20 stoll`` in
+``read_vcd`` on both windows, and again when the check was repeated alone.
+The revision's 12 new buffers shifted the simulator's signal identifiers, so
+the bench's real variables got ``##2!`` and ``$#2!``; the same idle window
+with its real variables taken out read 1.891 mW. Commit 7cb0631 makes the
+window cutter leave real variables out (tests/test_vcd_window.py), and the
+check repeated with it on this run's revision (``python3
+scripts/check_idle_power.py`` on run ``eco`` of release run 2, at commit
+7cb0631) passed:
+
+::
+
+   idle_power_pct: PASS, 6.1% (idle 1.891 mW, load 30.897 mW), limit 15%
+
+Because an own check failed inside it, release run 2 does not release; release
+run 3 repeats the whole ``make signoff``.
+
+Release run 3 (commit 6dba329)
+------------------------------
+
+Commit 6dba329 is commit 123f9b6 with the window cutter's fix and the
+revision's record. Started 2026-12-22 at 05:05:36 UTC with ``make signoff``
+(no options), so both levels compare their figures with runs/signoff.csv.
+
+It had not ended at this commit.
+
+Other steps on the same builds
+------------------------------
+
+- ``make cell-report RUN=main`` (release run 1): the tables of the
+  specification's Sizing section, equal to run ``gate``'s (104,462 laid-out
+  standard cells; 79,536 synthesized).
+- ``make port-logic RUN=main`` and ``RUN=eco`` (release run 1):
+  ``jag_in_tvalid`` (depth 13) at +3.2 ps with the base budgets on the base
+  layout, -90.6 ps with the revised budgets on it, and +12.0 ps on the revised
+  layout.
+- The revision's LEF (both runs) has the 515 ``grad_in_`` pins on M5 at the
+  north edge, x = 103.74 to 201.47 um, on the east half of the 203.472 um
+  width.
+- ``.ci/run`` on another clean clone of commit 067e19a, with an empty
+  ``HOME``: passed (exit 0) in about 10 minutes; again on a clean clone of
+  commit 6dba329 (26 model and cutter tests among them): passed (exit 0).
