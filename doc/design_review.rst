@@ -156,7 +156,7 @@ covers it. Test names are runs of the testbench
        ``eco/constraints`` and in the revision's sign-off configuration; the
        ``tready`` outputs keep 40%. Timed on the base layout first: the
        lengths go straight to registers and keep 173 ps in the flow.
-     - whole sign-off of run ``eco`` in the release run; ``make
+     - whole sign-off of run ``eco`` in release runs 2 and 3; ``make
        port-logic``
    * - E-2
      - The revision's script retimed every net on global-route estimates
@@ -207,4 +207,4 @@ covers it. Test names are runs of the testbench
        the new wires, ``hold20436``, reads 0.3198 ns at its output at SS in
        sign-off (at most 0.2841 ns in the base); it is listed as a weakness
        of the revision.
-     - sign-off's ``electrical`` on run ``eco`` of the second release run
+     - sign-off's ``electrical`` on run ``eco`` of release runs 2 and 3

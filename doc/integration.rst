@@ -198,8 +198,9 @@ Views
 revisions have them: ``make gds views`` gives the base (run ``main`` by
 default), and ``make eco`` builds the base and then the revision with its
 views (run ``eco``). None of them is committed; ``make signoff`` builds both
-sets. Release run 2 (``make signoff`` from a clean checkout of commit
-123f9b6, runs/release.rst) built both, from runs ``main`` and ``eco``: in the
+sets. Release runs 2 and 3 (``make signoff`` from clean checkouts of commits
+123f9b6 and 6dba329, runs/release.rst) built both, from runs ``main`` and
+``eco``: in the
 revision's LEF the 515 ``grad_in_`` pins lie on M5 at the north edge between
 x = 103.74 and 201.47 um, the east half of the 203.472 um width, and in the
 base's on the north half of the east edge.

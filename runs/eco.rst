@@ -188,4 +188,21 @@ run side by side with the base's:
    drc                  3 of 3 items passed
    total                111.5 mW on the run test=workload, mode func, corner TT
 
-Its 18 figures are in runs/signoff.csv under ``chartres_jde_eco``.
+Its 18 figures are in runs/signoff.csv under ``chartres_jde_eco``. Release run 3
+(``make signoff`` from a clean checkout of commit 6dba329) rebuilt the
+revision and signed it off again with those figures compared:
+
+::
+
+   SIGNOFF PASS chartres_jde_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the same report lines as above, and every own check of the revision
+passed, the idle power among them:
+
+::
+
+   eco_cells_pct: PASS, 0.04% (12 added, 17 resized, 15 moved, 0 removed of 104462 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.1% (idle 1.891 mW, load 30.897 mW), limit 15%

@@ -167,14 +167,85 @@ scripts/check_idle_power.py`` on run ``eco`` of release run 2, at commit
 Because an own check failed inside it, release run 2 does not release; release
 run 3 repeats the whole ``make signoff``.
 
-Release run 3 (commit 6dba329)
-------------------------------
+Release run 3 (commit 6dba329): the release
+-------------------------------------------
 
 Commit 6dba329 is commit 123f9b6 with the window cutter's fix and the
 revision's record. Started 2026-12-22 at 05:05:36 UTC with ``make signoff``
-(no options), so both levels compare their figures with runs/signoff.csv.
+(no options), so both levels compare their figures with runs/signoff.csv. It
+ended at 06:47:16 UTC, after 1 hour 42 minutes, with exit status 0: both
+levels in SIGNOFF PASS, both records holding, and every own check passing.
+The clone's files were unchanged at the end (``git status`` empty).
 
-It had not ended at this commit.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 05:05:57
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 05:06:02, 05:06:51, 05:08:27, 05:09:57, 05:10:05
+   * - Base GDS and views
+     - 05:13:15, 05:14:01
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 05:15:08, 05:15:13
+   * - Revision GDS and views
+     - 05:18:22, 05:19:17
+   * - Base sign-off (8 jobs)
+     - 06:31:56
+   * - Revision sign-off (6 jobs)
+     - 06:34:54
+   * - Base own checks, revision own checks
+     - 06:44:40, 06:47:16
+
+The flow's figures of both final databases equal release run 2's (setup
++4.1 and +15.9 ps at SS, hold +11.8 ps at FF, 28,089 and 28,091 um2, no
+router violation).
+
+::
+
+   SIGNOFF PASS chartres_jde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chartres_jde_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both ``record`` checks passed 20 of 20 items. The report lines equal release
+run 2's, item for item:
+
+::
+
+   base      setup/func/SS     0.006105 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   base      hold/func/FF      0.011266 ns, jag_in_tdata[457] to u_scatter.g_input[1].data[457]$_DFF_P_/D
+   base      slew/func/SS      0 pins over; worst scan_enable_chain_14_leaf_2_buffer/A 0.2841 ns (at most 0.32)
+   base      drop/VDD, VSS     2.6514 %, 2.3254 % (at most 3)
+   base      power total       111.4 mW on the run test=workload, mode func, corner TT
+   revision  setup/func/SS     0.014061 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.010875 ns, jag_in_tdata[457] to u_scatter.g_input[1].data[457]$_DFF_P_/D
+   revision  slew/func/SS      0 pins over; worst hold20436/Y 0.3198 ns (at most 0.32)
+   revision  drop/VDD, VSS     2.7293 %, 2.4679 % (at most 3)
+   revision  power total       111.5 mW on the run test=workload, mode func, corner TT
+   revision  frozen            clock_tree, logic, outline, pins: 0 changes; 0 frozen.except names that match no change
+   both      port_skew/func/SS/clk  0.0359 and 0.0356 ns (at most 0.0469), 0 of 3438 port registers over
+   both      goals             bench_throughput_pct 99 (at least 90), die_area_um2 57959 (at most 57959)
+
+The own checks:
+
+::
+
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   utilization_pct: PASS, 45.99% (cells 14234.6 um2, macros 11938.1 um2, core 56908.9 um2), target 46% within 1 point
+   floorplan check: 29 passed, 0 failed
+   slvt_pct: PASS, 4.7% SLVT (4212 of 89071 standard cells, LVT 14038, RVT 70821), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.1% (idle 1.876 mW, load 30.760 mW), limit 15%
+   eco_cells_pct: PASS, 0.04% (12 added, 17 resized, 15 moved, 0 removed of 104462 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.1% (idle 1.891 mW, load 30.897 mW), limit 15%
+
+The views of both revisions were built (``build/pnr/main/views``,
+``build/pnr/eco/views``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the
+netlist, the SDC of each mode); none is committed.
 
 Other steps on the same builds
 ------------------------------

@@ -176,4 +176,25 @@ routing.
      - 0 router violations
      - 28,091
      - Top-level revision, Release runs
-
+   * - ``main`` (release run 3)
+     - 6dba329, from a clean checkout
+     - GDS, views, whole sign-off: SIGNOFF PASS, record compared; own checks
+       pass
+     - +4.1 final (+6.1 in sign-off)
+     - 0
+     - +11.8 at FF (+11.3 in sign-off)
+     - 0
+     - 0 router violations
+     - 28,089
+     - Release runs
+   * - ``eco`` (release run 3)
+     - 6dba329, from a clean checkout, on run ``main``
+     - GDS, views, whole sign-off: SIGNOFF PASS, record compared; own checks
+       pass
+     - +15.9 final (+14.1 in sign-off)
+     - 0
+     - +11.8 at FF (+10.9 in sign-off)
+     - 0
+     - 0 router violations
+     - 28,091
+     - Top-level revision, Release runs
