@@ -86,7 +86,7 @@ lanes:
 # CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
 STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(STAGE_SDC_DIR)/flow.sdc FUNC_SDC=$(STAGE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(STAGE_SDC_DIR)/shift.sdc OUT=$(PNR_DIR)
-FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl flow/port_logic.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl flow/port_logic.tcl,$(wildcard flow/*.tcl)) tools/router.tcl
 
 # a stage, the stage before it and its threads
 define stage

@@ -68,7 +68,7 @@ foreach cut $cuts {
 # port buffers
 # sign-off wants a cell of its own at every switching port, and the repairs
 # keep these once told to. A buffer in a port register strip joins its group
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -105,7 +105,7 @@ puts "memory clock pins taken off: [llength $memory_pins]"
 
 # clock tree
 set max_skew [setting CTS_MAX_SKEW 40]
-clock_tree_synthesis -max_skew $max_skew
+build_clock_tree $max_skew
 
 # memories on the register tree
 # each memory gets a copy of the nearest leaf buffer of ungated registers,

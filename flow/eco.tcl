@@ -90,12 +90,12 @@ puts [format "grad_in pins: %d from %.3f to %.3f um, %.3f um apart" \
 # every other net keeps its wires and, for the timer, its extracted
 # parasitics; the new wires are extracted before anything is repaired
 tee -variable ::groute_log {global_route -end_incremental}
-if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+set overflow [global_route_overflow $::groute_log]
+if {$overflow > 0} {
   stage_fail "the revised global route leaves $overflow gcell edges over capacity"
 }
-detailed_route -output_drc $report_dir/eco_pins_drc.rpt -verbose 1
-finish_route
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+route_detailed $report_dir/eco_pins_drc.rpt
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_modes eco_pins
 report_hold_cells eco_base
 
@@ -145,12 +145,12 @@ dict for {name loads} [pin_net_loads $block] {
 }
 puts "grad_in nets buffered for slew: $pin_buffered"
 tee -variable ::groute_log {global_route -end_incremental}
-if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+set overflow [global_route_overflow $::groute_log]
+if {$overflow > 0} {
   stage_fail "the global route after the pins' slew repair leaves $overflow gcell edges over capacity"
 }
-detailed_route -output_drc $report_dir/eco_pin_slew_drc.rpt -verbose 1
-finish_route
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+route_detailed $report_dir/eco_pin_slew_drc.rpt
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_modes eco_pin_slew
 
 # repairs on extracted wires
@@ -164,10 +164,7 @@ report_modes eco_pin_slew
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_routed_timing -setup_margin [setting ECO_SETUP_MARGIN 12] -hold_margin 0 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -repair_args {-few_cells -skip_remap -skip_cell_moves -copy_registers off} \
-    -hold_args {-hold_missed_only}
+  revise_on_routed_wires [setting ECO_SETUP_MARGIN 12] $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
 set_dont_use {HB*}
@@ -214,7 +211,7 @@ close $handle
 puts [read [set handle [open $report_dir/eco_changes.rpt]]]
 close $handle
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_modes eco_repaired
 
 # fill
@@ -223,7 +220,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose -report_file_name $report_dir/eco_check_fill.rpt
 
-detailed_route -check_only -output_drc $report_dir/eco_drc_final.rpt
+check_routed_drc $report_dir/eco_drc_final.rpt
 set handle [open $report_dir/eco_drc_final.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $handle]]
 close $handle

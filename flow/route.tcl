@@ -27,7 +27,8 @@ if {[catch {tee -variable ::groute_log [list global_route -congestion_iterations
                                           -congestion_report_file $report_dir/congestion.rpt -verbose]} message]} {
   stage_fail "global route: $message, see $report_dir/congestion.rpt"
 }
-if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+set overflow [global_route_overflow $::groute_log]
+if {$overflow > 0} {
   stage_fail "global route leaves $overflow gcell edges over capacity, see $report_dir/congestion.rpt"
 }
 report_wire_length -summary -global_route > $report_dir/groute_wire_length.rpt
@@ -46,7 +47,8 @@ set_dont_use {HB*}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/route_check_placement.rpt
 tee -variable ::groute_log {global_route -end_incremental}
-if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $::groute_log -> overflow]} {
+set overflow [global_route_overflow $::groute_log]
+if {$overflow > 0} {
   stage_fail "repaired global route leaves $overflow gcell edges over capacity"
 }
 estimate_parasitics -global_routing
@@ -60,13 +62,7 @@ check_antennas -report_file $report_dir/groute_antennas.rpt
 write_db $out_dir/groute.odb
 
 # detailed route
-set route_options [list -output_drc $report_dir/route_drc.rpt -verbose 1]
-set time_limit [setting ROUTE_TIME_LIMIT 0]
-if {$time_limit > 0} {
-  lappend route_options -droute_time_limit $time_limit
-}
-detailed_route {*}$route_options
-finish_route
+route_detailed $report_dir/route_drc.rpt [setting ROUTE_TIME_LIMIT 0]
 
 # repair on extracted wires
 # one pass a mode, because with scan_en free its reg_clk budget meets the
@@ -74,8 +70,7 @@ finish_route
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_routed_timing -hold_margin [setting HOLD_MARGIN 10] \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  repair_on_routed_wires [setting HOLD_MARGIN 10] $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
 set_dont_use {HB*}
@@ -90,7 +85,7 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/route_check_fill.rpt
 
 # routing reports
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+check_routed_drc $report_dir/route_drc_final.rpt
 set handle [open $report_dir/route_drc_final.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $handle]]
 close $handle

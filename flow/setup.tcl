@@ -1,6 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir netlist.tcl]
+# the router's own commands, behind procedures of plain names
+source [file join [file dirname $flow_dir] tools router.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
