@@ -282,8 +282,10 @@ check-utilization: $(PNR_DIR)/floorplan.odb
 check-slvt: $(PNR_DIR)/place.def
 	$(PYTHON) scripts/check_slvt.py $<
 
-check-scan: $(PNR_DIR)/place.odb
-	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR)
+# the chains are reordered once the clock tree stands, so the shift runs
+# through the final netlist
+check-scan: $(PNR_DIR)/final.def
+	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR) --netlist $(PNR_DIR)/final.v
 
 check-reset:
 	$(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py

@@ -107,11 +107,19 @@ puts "memory clock pins taken off: [llength $memory_pins]"
 set max_skew [setting CTS_MAX_SKEW 40]
 build_clock_tree $max_skew
 
-# memories on the register tree
-# each memory gets a copy of the nearest leaf buffer of ungated registers,
-# placed at its clock pin and fed from that buffer's input, so that it is
-# clocked with the registers. A leaf qualifies when buffers alone, and an
-# even number of inverters, lead back to the memory's own clock net
+# scan chains in the tree's order
+source [file join $flow_dir scan_reorder.tcl]
+
+# memories on the register tree, clocked ahead of their registers
+# The tree builder would give the memories a tree of their own; they are
+# taken off above and each gets a strong buffer at its clock pin, fed from a
+# net of the register tree. The memories need 55 ps of derated hold on their
+# inputs, whose paths from the bank-port registers are short, so each memory
+# is clocked MEMORY_CLOCK_ADVANCE ps (at the fast corner) ahead of the
+# earliest register that drives its inputs: the feeding net is chosen among
+# the tree's nets, ungated and of even inversion, by the arrival measured at
+# the pin with the buffer in place. The read data then also leave earlier;
+# the setup of the write paths pays the advance
 proc leaf_parity {net source} {
   set inverted 0
   while {[$net getName] ne $source} {
@@ -132,27 +140,90 @@ proc leaf_parity {net source} {
   return $inverted
 }
 
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+proc distance_to {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_of {inst name} {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
+}
+
+# earliest clock arrival, at the fast corner, of the registers that drive a
+# memory's inputs directly or through one cell
+proc input_register_arrival {memory} {
+  set earliest ""
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set sources [list [$driver getInst]]
+    if {![[[$driver getInst] getMaster] isSequential]} {
+      set sources {}
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [set d [driver_of [$input getNet]]] ne ""} {
+          lappend sources [$d getInst]
+        }
+      }
+    }
+    set sources [lmap source $sources {
+      set master [$source getMaster]
+      if {![$master isSequential] || [$master isBlock] || [$source findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set source
+    }]
+    foreach source $sources {
+      set arrival [get_property [pin_of $source CLK] arrival_min_rise]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  return $earliest
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_file $report_dir/cts_sdc_memory.log
+estimate_parasitics -placement
+
+# tree nets that may feed a memory: the driver's arrival and the places of
+# the net's pins, since a memory taps a net where it passes near
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [pass_through [$driver getInst]] eq ""} {
     continue
   }
-  set driver [driver_of [$pin getNet]]
-  if {$driver ne ""} {
-    dict set leaf_drivers [$driver getInst] 1
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+      lappend points [list {*}[centre_of $sink] [get_property [pin_of $sink [[$iterm getMTerm] getName]] arrival_min_rise]]
+    }
   }
+  lappend candidates [list $net [$driver getInst] $points]
 }
 
 # a strong buffer and wires of double width and spacing, because the pin can
 # lie 40 um from the nearest row and takes 25 fF
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set advance [setting MEMORY_CLOCK_ADVANCE 25]
+set wire_delay [setting MEMORY_CLOCK_PS_PER_UM 0.3]
+set tries [setting MEMORY_CLOCK_TRIES 10]
+# a longer tap would load the tree's upper nets and delay their registers
+set max_stub [setting MEMORY_CLOCK_MAX_STUB 60]
+set far_stub [setting MEMORY_CLOCK_MAX_TAP 250]
+set far_wire_delay [setting MEMORY_CLOCK_FAR_PS_PER_UM 0.15]
 create_ndr -name memory_clock -width {M2:M7 *2} -spacing {M2:M7 *2}
 set handle [open $report_dir/memory_clocks.rpt w]
+puts $handle "memory clocks: target = earliest arrival of the input registers at the fast corner - $advance ps"
 set memory_buffers {}
 set count 0
 foreach entry $memory_pins {
@@ -161,49 +232,109 @@ foreach entry $memory_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [dict keys $leaf_drivers] {
-    lassign [centre_of $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best ne "" && $distance >= $best_distance} {
+  set registers [input_register_arrival $inst]
+  if {$registers eq ""} {
+    stage_fail "no register drives the inputs of [$inst getName]"
+  }
+  set target [expr {$registers - $advance}]
+
+  # the nets whose estimated arrival at the pin lies nearest the target. A
+  # net that passes within MEMORY_CLOCK_MAX_STUB um is tapped by a stub to
+  # the buffer at the pin; a farther one by a second buffer placed at the
+  # net's nearest pin, which drives the long wire, so that the tree's net
+  # takes one buffer's input and no more
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net driver points
+    set d -1
+    foreach point $points {
+      set e [distance_to $point [list $x $y]]
+      if {$d < 0 || $e < $d} {
+        set d $e
+        set nearest $point
+      }
+    }
+    set d [expr {double($d) / $dbu}]
+    if {$d > $far_stub || [leaf_parity $net $source] != 0} {
       continue
     }
-    if {[leaf_parity [[output_of $leaf] getNet] $source] != 0} {
-      continue
+    lassign $nearest px py arrival
+    set far [expr {$d > $max_stub}]
+    if {$far} {
+      set estimate [expr {$arrival + 20.0 + $far_wire_delay * $d}]
+    } else {
+      set estimate [expr {$arrival + 10.0 + $wire_delay * $d}]
     }
-    set best $leaf
-    set best_distance $distance
+    lappend ranked [list [expr {abs($estimate - $target)}] $net $d $far $px $py]
   }
-  if {$best eq ""} {
-    stage_fail "no register leaf of $source for [$inst getName]"
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]]
+  if {![llength $ranked]} {
+    stage_fail "no register tree net of $source for [$inst getName]"
   }
-  set input [pass_through $best]
+
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
-  set master [$best getMaster]
-  if {![string match *INV* [$master getName]]} {
-    set master [[ord::get_db] findMaster $memory_clock_buffer]
-  }
-  set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
-  [$buffer findITerm A] connect [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_$count]
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $pin connect $net
+  set tap_net [odb::dbNet_create $block clknet_memory_${count}_tap]
+  $tap_net setSigType CLOCK
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_${count}_tap]
+  [$tap findITerm Y] connect $tap_net
+  $tap setPlacementStatus PLACED
+  set best ""
+  foreach choice $ranked {
+    lassign $choice - feed d far px py
+    foreach iterm [list [$buffer findITerm A] [$tap findITerm A]] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    if {$far} {
+      $tap setLocation [expr {round($px)}] [expr {round($py)}]
+      [$tap findITerm A] connect $feed
+      [$buffer findITerm A] connect $tap_net
+    } else {
+      $tap setLocation $x $y
+      [$buffer findITerm A] connect $feed
+    }
+    estimate_parasitics -placement
+    set arrival [get_property [pin_of $inst clk] arrival_min_rise]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $feed $arrival $d $far $px $py]
+    }
+  }
+  lassign $best feed arrival d far px py
+  foreach iterm [list [$buffer findITerm A] [$tap findITerm A]] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  if {$far} {
+    $tap setLocation [expr {round($px)}] [expr {round($py)}]
+    [$tap findITerm A] connect $feed
+    [$buffer findITerm A] connect $tap_net
+    assign_ndr -ndr memory_clock -net [$tap_net getName]
+  } else {
+    [$buffer findITerm A] connect $feed
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
   assign_ndr -ndr memory_clock -net [$net getName]
-  lappend memory_buffers [list $inst $buffer $best $x $y]
+  puts $handle [format "%s %s from %s (%s %.1f um): registers %.1f ps, target %.1f ps, pin %.1f ps" \
+    [$inst getName] [$buffer getName] [$feed getName] [expr {$far ? "buffered tap" : "tap"}] $d \
+    $registers $target $arrival]
+  lappend memory_buffers [list $inst $buffer $x $y]
   incr count
 }
 detailed_placement
 global_connect
 foreach entry $memory_buffers {
-  lassign $entry inst buffer leaf x y
+  lassign $entry inst buffer x y
   lassign [centre_of $buffer] buffer_x buffer_y
-  lassign [centre_of $leaf] leaf_x leaf_y
-  puts $handle [format "%s %s from %s: %.1f um from the leaf, %.1f um to the pin" \
-    [$inst getName] [$buffer getName] [$leaf getName] \
-    [expr {double(abs($leaf_x - $buffer_x) + abs($leaf_y - $buffer_y)) / $dbu}] \
+  puts $handle [format "%s %s placed %.1f um from the pin" [$inst getName] [$buffer getName] \
     [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]]
 }
 close $handle
@@ -225,9 +356,13 @@ repair_design
 
 # hold repair
 # scan_en stays free, so that shift paths get their hold cells too, and the
-# delay cells are freed for this step alone
+# delay cells are freed for this step alone. No margin here: on the routed
+# netlist, this placement estimate of hold slack lay within 1.2 ps above the
+# extracted figure at 95% of the pins under 40 ps, and mostly below it
+# (mean -1.0 ps), and the later stages repair with their own margins. A
+# margin of 10 ps here padded paths that routing would have met
 unset_dont_use {HB*}
-set hold_margin [setting HOLD_MARGIN 10]
+set hold_margin [setting CTS_HOLD_MARGIN 0]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*}
 

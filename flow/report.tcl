@@ -43,6 +43,8 @@ proc report_clocks {stage} {
 proc report_limits {stage} {
   global report_dir
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
+  # the pin nearest its slew limit, violating or not
+  report_check_types -max_slew > $report_dir/${stage}_worst_slew.rpt
 }
 
 # hold cells by the pins they lead to

@@ -36,13 +36,17 @@ estimate_parasitics -global_routing
 report_modes groute
 
 # repair on global routes
+# slew to a margin: sign-off reads slew up to 5% above the flow's
+# extraction, and the worst slew at sign-off is to stay 5% inside the limit
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN 10]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
+# hold to 2 ps: the global-route estimate lay up to 3.0 ps above the
+# extracted slack at 95% of the pins under 40 ps (mean +0.1 ps)
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+repair_timing -hold -hold_margin [setting GROUTE_HOLD_MARGIN 2]
 set_dont_use {HB*}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/route_check_placement.rpt
@@ -66,11 +70,13 @@ route_detailed $report_dir/route_drc.rpt [setting ROUTE_TIME_LIMIT 0]
 
 # repair on extracted wires
 # one pass a mode, because with scan_en free its reg_clk budget meets the
-# bound on crossings into clk and reads as a miss of 2 ns that no mode has
+# bound on crossings into clk and reads as a miss of 2 ns that no mode has.
+# Hold to 3 ps: the flow's routed hold slack and the sign-off's differed by
+# 0.5 ps in release 1.0, and the router's own rounds move slack by a few ps
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_on_routed_wires [setting HOLD_MARGIN 10] $platform_dir/rcx_patterns.rules
+  repair_on_routed_wires [setting ROUTED_HOLD_MARGIN 3] $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
 set_dont_use {HB*}
