@@ -19,6 +19,24 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 report_modes eco_base
 
+# the base's wiring, net by net, to find every net whose wiring the revision
+# changes: the moved pins' nets, the nets of new or resized cells, and the
+# neighbours that the router moves on its way
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set signatures [$net getName] [list [$wire length] [$wire getLength] [$wire count]]
+    }
+  }
+  return $signatures
+}
+set base_wires [wire_signatures $block]
+
 # base cells
 # registers and clock cells are left alone, so the tree and its sinks stay
 # as built
@@ -171,6 +189,67 @@ set_dont_use {HB*}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# slew on every net whose wiring changed
+# sign-off reads slew up to 5% above this extraction, and the limit of the
+# revision's worst slew there is 0.304 ns (5% inside the library's 0.32):
+# each changed net is repaired to ECO_SLEW_MARGIN, every other net held,
+# and the nets that gained a buffer are routed and extracted again
+proc net_loads {block names} {
+  set loads [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set loads $name [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]]
+    }
+  }
+  return $loads
+}
+set changed {}
+dict for {name signature} [wire_signatures $block] {
+  if {![dict exists $base_wires $name] || [dict get $base_wires $name] ne $signature} {
+    lappend changed $name
+  }
+}
+set changed_loads [net_loads $block $changed]
+set others {}
+foreach net [$block getNets] {
+  if {![dict exists $changed_loads [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend others $net
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin [setting ECO_SLEW_MARGIN 10]
+foreach net $others {
+  $net setDoNotTouch 0
+}
+detailed_placement
+set rebuffered 0
+dict for {name loads} [net_loads $block $changed] {
+  if {$loads ne [dict get $changed_loads $name]} {
+    incr rebuffered
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "nets with changed wiring: [llength $changed], of which buffered or resized for slew: $rebuffered"
+tee -variable ::groute_log {global_route -end_incremental}
+set overflow [global_route_overflow $::groute_log]
+if {$overflow > 0} {
+  stage_fail "the global route after the slew repair leaves $overflow gcell edges over capacity"
+}
+route_detailed $report_dir/eco_slew_drc.rpt
+extract_for_timing $platform_dir/rcx_patterns.rules
+set handle [open $report_dir/eco_slew.rpt w]
+puts $handle "nets with changed wiring: [llength $changed]"
+puts $handle "nets whose loads changed in the slew repair: $rebuffered"
+close $handle
+report_limits eco_slew
 
 # changes against the base
 set added 0
