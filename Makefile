@@ -209,15 +209,13 @@ bench-quality:
 	signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/quality
 
 # both revisions: the layouts and views are built one after the other, then
-# the two whole sign-offs run side by side, each followed by its own checks.
-# Job counts are pinned: 8 for the base and 6 for the revision share 15
-# cores. Side by side, the two runs' memory rose above 48 GB (one was killed
-# at 8 and 5 jobs), so the machine needs swap for it (32 GB served); with
-# SIGNOFF_SERIAL=1 the sign-offs run one after the other instead, each beside
-# the other revision's own checks, which takes about 2.5 hours longer
+# the two whole sign-offs run one after the other, each beside the other
+# revision's own checks, so that the run fits the machine's 47 GB without
+# swap. Side by side (SIGNOFF_SERIAL=0: 8 and 6 jobs) the two sign-offs of
+# release 1.0 took 47.5 GB and up to 0.8 GB of swap. Job counts are pinned
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 6
-SIGNOFF_SERIAL ?= 0
+SIGNOFF_SERIAL ?= 1
 # extra options of each whole run, for example ECO_SIGNOFF_FLAGS=--record to
 # write the revision's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
