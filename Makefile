@@ -48,7 +48,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .DELETE_ON_ERROR:
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
-  checks check-floorplan check-utilization check-slvt check-scan check-reset checks-fail bench-quality \
+  checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset checks-fail bench-quality \
   check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic \
   signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report
 
@@ -242,7 +242,7 @@ signoff-run-base:
 	  > $(BUILD)/signoff_$(RUN).log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$(RUN).log; exit $$status
 
 checks-base:
-	$(MAKE) -k checks check-idle-power RUN=$(RUN) > $(BUILD)/checks_$(RUN).log 2>&1; status=$$?; \
+	$(MAKE) -k checks check-scan-final check-idle-power RUN=$(RUN) > $(BUILD)/checks_$(RUN).log 2>&1; status=$$?; \
 	  grep -h -E '^([a-z_]+: (PASS|FAIL)|floorplan check:)' $(BUILD)/checks_$(RUN).log; exit $$status
 
 # the top-level revision's whole sign-off and own checks, on a built layout
@@ -280,10 +280,14 @@ check-utilization: $(PNR_DIR)/floorplan.odb
 check-slvt: $(PNR_DIR)/place.def
 	$(PYTHON) scripts/check_slvt.py $<
 
-# the chains are reordered once the clock tree stands, so the shift runs
-# through the final netlist
-check-scan: $(PNR_DIR)/final.def
-	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR) --netlist $(PNR_DIR)/final.v
+# the chains as stitched after placement (in CI), and as reordered once the
+# clock tree stands, through the final netlist (with the sign-off)
+check-scan: $(PNR_DIR)/place.odb
+	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR) --build $(BUILD)/checks/scan_chains_place_$(RUN)
+
+check-scan-final: $(PNR_DIR)/final.def
+	$(CHECK_ENV) $(PYTHON) scripts/check_scan_chains.py $(PNR_DIR) --netlist $(PNR_DIR)/final.v \
+	  --build $(BUILD)/checks/scan_chains_$(RUN)
 
 check-reset:
 	$(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py
