@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
 R2-1 to R2-5, and the change after the RTL freeze is kept as C-1. Findings
 on the top-level revision's first closure are E-1 to E-4, and E-5 is the
-failure of the first release run. Each finding is
+failure of the first release run. The review of release 1.0 found R4-1 to
+R4-5, which release 1.1 answers. Each finding is
 kept here with the fix that the design carries and the test or run that
 covers it. Test names are runs of the testbench
 (``+test=NAME``).
@@ -208,3 +209,60 @@ covers it. Test names are runs of the testbench
        sign-off (at most 0.2841 ns in the base); it is listed as a weakness
        of the revision.
      - sign-off's ``electrical`` on run ``eco`` of release runs 2 and 3
+   * - R4-1
+     - The layout scripts called commands and options that only the router
+       has (``repair_routed_timing``, ``finish_route``, the revision's
+       repair options, ``-hold_missed_only``, ``-droute_time_limit``, the
+       tree's ``-max_skew``, ``-keep_port_buffers``, ``-for_timing``,
+       ``-check_only``) and parsed its message ``GRT-9010``, outside
+       tools/.
+     - serious
+     - ``tools/router.tcl`` holds each behind a procedure of a plain name,
+       which the layout scripts call; tools/README.rst lists what each runs
+       and the OpenROAD commands that would stand in for it. No other file
+       names them.
+     - both revisions built before and after the move: final DEFs equal
+       byte for byte, every flow report equal (runs/hold_recovery.rst)
+   * - R4-2
+     - The base held 12,009 hold cells (11.5% of its standard cells): 7,103
+       on scan inputs, 2,362 on SRAM inputs, 1,861 on data inputs and 683
+       on other pins.
+     - serious
+     - Chains reordered by clock leaf once the tree stands (same flops,
+       lengths and first flops); each SRAM clocked 25 ps ahead of the
+       registers that drive its inputs, fed from a tree net chosen by the
+       arrival measured at its pin; hold margins of 0, 2 and 3 ps at the
+       three repairs, from the measured gap between each stage's estimate
+       and the extracted figure. 3,712 hold cells (24 SRAM, 776 scan, 2,342
+       data, 570 other); 2,687 of them on input-port paths, which the port
+       budgets' zero minimum input delay leaves.
+     - before/after table in runs/hold_recovery.rst; whole sign-offs of
+       release runs 4 and 5; own checks ``scan_chains`` on both revisions
+   * - R4-3
+     - Plain ``make signoff`` needed 32 GB of swap on this machine: the two
+       whole sign-offs side by side took all 47 GB.
+     - moderate
+     - The two sign-offs run one after the other by default
+       (``SIGNOFF_SERIAL=1``), each beside the other revision's own checks,
+       with 8 jobs; peak memory and step times are measured in the release
+       run.
+     - release run 5 without swap (runs/release.rst)
+   * - R4-4
+     - The README said that a tag ``v1.0`` marks the release commit; the
+       repository has no such tag.
+     - minor
+     - The README has a release table (release, commit, date, the run that
+       signed it off, status) and says how to rebuild each release from its
+       commit; no tag is claimed.
+     - README, Releases
+   * - R4-5
+     - The revision's worst slew at sign-off was 0.3198 ns against 0.32 ns
+       at ``hold20436/Y``, a base delay cell under the moved pins' new
+       wires, and the revision repaired slew on the moved pins' nets only.
+     - moderate
+     - The revision's script keeps a signature of every net's wiring from
+       the base and repairs every net whose wiring changed to a 10% slew
+       margin, other nets held; the base repairs slew to a 10% margin on
+       global routes. Aim: worst slew at SS in sign-off at most 0.304 ns in
+       both revisions.
+     - sign-off's ``electrical`` on both revisions of release runs 4 and 5

@@ -47,7 +47,9 @@ Clocks and resets
 asynchronous to it. In scan shift both run at 10 ns. Every port budget counts
 from the mean clock arrival at the block's port registers, so the top level
 must balance its clock to the block's clock pin with the latency that the
-block's timing views give. ``rst_n`` and ``reg_rst_n`` are asynchronous,
+block's timing views give. Inside the block the 18 SRAMs are clocked about
+25 ps ahead of the registers that drive their inputs (a scheduled skew for
+their hold); the views carry it, and the top level has nothing to do for it. ``rst_n`` and ``reg_rst_n`` are asynchronous,
 active low, and each is released inside the block through two flops.
 
 Port timing
@@ -57,14 +59,13 @@ The data bits of each stream go straight to a register, through buffers and
 delay cells only, and every output but ``grad_out_tvalid`` comes from a
 register through buffers or an inverter, so the top level owns the rest of
 each budget. The ports below meet logic before their nearest register
-(``make port-logic``, on the routed databases of the release runs: run
-``main``, the base layout, of commit 067e19a, which run ``gate`` equals, and
-run ``eco``, the revision, of commit 123f9b6). Depth counts the cells on the worst
-path other than buffers, inverters, delay cells and registers. Slack is the
-flow's timer at SS in functional mode, on each layout's extracted parasitics;
-sign-off's slack check read the ``jag_in_tvalid`` path at +6.1 ps on the base
-and -87.7 ps on the base layout with the revised budgets, 2 to 3 ps above
-this timer.
+(``make port-logic``, on the routed databases of release 1.1, release run 4:
+run ``main``, the base layout, and run ``eco``, the revision, of commit
+bd7cdc2). Depth counts the cells on the worst path other than buffers,
+inverters, delay cells and registers. Slack is the flow's timer at SS in
+functional mode, on each layout's extracted parasitics. Release 1.0's layout
+read +3.2, -90.6 and +13.8 ps at ``jag_in_tvalid`` in the three columns, and
+sign-off's slack check read it 2 to 3 ps above this timer.
 
 .. list-table::
    :header-rows: 1
@@ -78,63 +79,61 @@ this timer.
    * - ``jag_in_tvalid``
      - 1
      - 13
-     - +3.2
-     - -90.6
-     - +13.8
+     - +6.4
+     - -87.4
+     - +14.6
    * - ``jag_in_tlast``
      - 1
      - 3
-     - +149.4
-     - +55.6
-     - +54.6
+     - +146.0
+     - +52.2
+     - +52.9
    * - ``grad_in_tvalid``
      - 1
      - 4
-     - +67.0
-     - +67.0
-     - +37.9
+     - +35.7
+     - +35.7
+     - +21.5
    * - ``grad_in_tlast``
      - 1
-     - 3
-     - +86.9
-     - +86.9
-     - +66.8
+     - 2
+     - +84.0
+     - +84.0
+     - +69.7
    * - ``tile_out_tready``
      - 1
      - 4
-     - +105.6
-     - +105.6
-     - +104.5
+     - +117.0
+     - +117.0
+     - +117.7
    * - ``grad_out_tready``
      - 1
      - 2
-     - +90.1
-     - +90.1
-     - +89.0
+     - +110.0
+     - +110.0
+     - +110.6
    * - ``reg_addr``
      - 16 of 16
      - 1
-     - +2216.4
-     - +2216.4
-     - +2216.4
+     - +2215.2
+     - +2215.2
+     - +2215.2
    * - ``reg_wdata``
      - 19 of 32
      - 1
-     - +2215.0
-     - +2215.0
-     - +2215.0
+     - +2209.0
+     - +2209.0
+     - +2209.0
    * - ``reg_req``, ``reg_we``
      - 1 each
      - 1
-     - +2223.1, +2215.2
+     - +2223.8, +2218.2
      - the same
      - the same
-   * - ``grad_out_tvalid`` (output)
-     - 1
-     - 1
-     - +121.9
-     - +121.9
-     - +117.9
+
+In release 1.0's layout ``grad_out_tvalid`` also met one gate on its way out
+(+121.9 ps); in release 1.1's the repairs leave buffers and inverters only
+there (+169.0 ps on the base, +166.8 ps on the revision).
 
 ``tile_out_tready`` and ``grad_out_tready`` drive the clock-gate enables of
 their output registers through a short buffer tree, since an AXI4-Stream
@@ -142,8 +141,8 @@ master must know at each edge whether its beat was taken. ``jag_in_tvalid``
 reaches the scatter's 12-bit beat count through a carry chain; it is the
 block's worst setup path at the base budgets. The ``reg_`` inputs meet the
 enable multiplexer of the register that takes them, and have most of their
-4 ns. The lengths (``len_in_``) go straight to registers and keep 171 ps at
-the revised 50%. ``scan_en`` is held low in this mode and not timed here.
+4 ns. The lengths (``len_in_``) go straight to registers and keep 148 ps at
+the revised 50% (171 ps in release 1.0). ``scan_en`` is held low in this mode and not timed here.
 
 The outside share of the period is:
 
@@ -187,8 +186,12 @@ Test
 Scan is mux-D with 17 chains: chains 0 to 15 on ``clk`` and chain 16 on
 ``reg_clk``. Hold ``scan_en`` low in functional operation. The clock gates
 open when ``scan_en`` is high. ASAP7's scan flops have only an inverted
-output, so each chain inverts once per flop; the chain lengths are in the
-flow's scan report.
+output, so each chain inverts once per flop; the chain lengths (one of 178,
+eleven of 1,349, five of 1,350 flops) and each chain's first and last flop
+are in the flow's scan report (``reports/scan_chains.rpt``). From release
+1.1 the chains are reordered after clock-tree synthesis, so the order of the
+flops along a chain is that of the views' netlist, not of the placed one; the
+revision keeps the base's chains.
 
 Views
 -----

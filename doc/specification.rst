@@ -207,6 +207,11 @@ held by case analysis. The flow's own SDC leaves ``scan_en`` free, because a
 clock gate whose test enable is held at 1 passes no edge in the timer and its
 registers would get no shift-mode hold repair.
 
+The clock tree balances the registers; the 18 SRAMs are the one scheduled
+skew, clocked about 25 ps at the fast corner ahead of the registers that drive
+their inputs, for their 55 ps of hold (Timing budgets at SS, below). The scan
+chains follow the tree's leaves (Scan and clock gating).
+
 Each reset is asserted asynchronously and released through a two-flop
 ``jde_reset_sync``. Control registers take a synchronous reset from it, and
 datapath registers have none. Every handshake output is a flop with an
@@ -252,7 +257,13 @@ in the ``reg_clk`` domain, so no chain crosses a clock. Flops with an
 asynchronous clear (the reset synchronisers and the handshake outputs) have no
 scan twin in ASAP7 and stay off the chains. Flops are swapped for scan flops
 after the floorplan and stitched by location after the first global placement.
-No chain ends on a synchroniser's first stage.
+Once the clock tree stands, each chain is reordered (``flow/scan_reorder.tcl``):
+it keeps its flops, its length and its first flop, and the flops of one clock
+leaf follow each other, leaf after leaf by distance, a sibling leaf first, so
+that nearly every link joins two flops of one leaf and needs no hold cell
+(19,809 of 21,750 links in release 1.1, against 6,374). The chain lengths are
+one of 178, eleven of 1,349 and five of 1,350 flops. No chain ends on a
+synchroniser's first stage: a first stage stays right ahead of its second.
 
 Clock gating has two levels, each a ``jde_clock_gate`` (ICGx1, test enable
 from ``scan_en``):
@@ -336,13 +347,28 @@ Timing budgets at SS
      - one ``clk`` period
      - 910 ps after uncertainty
 
-The bank inputs need 55 ps of derated hold plus uncertainty. The SRAM clock
-pins hang on the register tree after clock-tree synthesis, so that they
-arrive with the bank-port registers that drive them, and the HB delay cells
-are allowed for hold repair. The estimate carries up to five cells on each of
-the 1,184 bank inputs. Run ``gate`` placed 12,009 hold cells, 2,362 of them on
-the 1,268 SRAM inputs (1.9 an input) and 7,103 on scan inputs, which the flow
-times at the shift clock.
+The bank inputs need 55 ps of derated hold plus uncertainty, on short paths
+from the bank-port registers. The SRAM clock pins are therefore a scheduled
+skew: after clock-tree synthesis each SRAM gets a strong clock buffer at its
+pin, fed from the tree net whose arrival, measured at the pin, comes nearest
+25 ps (``MEMORY_CLOCK_ADVANCE``) at the fast corner before the earliest
+register that drives its inputs. A net that passes within 60 um is tapped by
+a stub; a farther one through a second buffer at its nearest pin, so that the
+tree's net takes one buffer input. In release 1.1, 17 of the 18 SRAMs are
+clocked 17 to 31 ps ahead of their input registers (the flow's report
+``memory_clocks.rpt``); the write paths pay that advance out of their setup
+slack and the read paths gain it. The HB delay cells are allowed for hold
+repair only.
+
+Hold repair runs three times, each with a margin over the 8 ps uncertainty
+taken from the measured gap between that stage's estimate and the extracted
+figure (record Hold-cell recovery, runs/): none after the tree, 2 ps on
+global routes, 3 ps on extracted wires. Release 1.0 (run ``gate`` and the
+release runs) placed 12,009 hold cells, 2,362 of them on the 1,268 SRAM
+inputs and 7,103 on scan inputs, with 10 ps at each stage and the SRAMs
+clocked 0 to 80 ps after their registers; release 1.1 places 3,712 (24 on
+SRAM inputs, 776 on scan inputs), 2,687 of them on paths from input ports,
+which the port budgets give no minimum delay outside the block.
 
 The block is flat, one level with no hardened partition inside it, so sign-off
 times the whole layout at once and there is no timing across a hierarchy to
@@ -377,48 +403,67 @@ Where the cells go
 a routed layout by kind, from its final DEF and hold-cell report, and the
 synthesized cells by unit, from the flat synthesis netlist: a cell belongs to
 the unit in its own name, else to that of the net it drives, else to that of
-the nearest cell it feeds. The figures below are of run ``main`` of the
-release runs (``make signoff`` from clean checkouts of commits 067e19a and
-123f9b6, which build the same base; runs/release.rst), and equal those of run
-``gate`` (commit 199c13a); the
-laid-out count is 104,462 standard cells without taps and fill.
+the nearest cell it feeds. The laid-out figures are of run ``main`` of release
+run 4 (release 1.1, ``make signoff`` from a clean checkout of commit bd7cdc2;
+runs/release.rst) and, for release 1.0, of run ``main`` of the release runs
+at commits 067e19a and 123f9b6, which equal run ``gate`` (commit 199c13a).
+Standard cells are counted without taps and fill.
 
-.. list-table:: Laid-out standard cells, run ``main`` of the release run
+.. list-table:: Laid-out standard cells, run ``main``
    :header-rows: 1
 
    * - Kind
-     - Cells
+     - Release 1.1
      - Share
+     - Release 1.0
    * - Logic (gates, inverters, adders, tie cells)
+     - 62,256
+     - 64.6%
      - 62,192
-     - 59.5%
    * - Flops
      - 21,809
-     - 20.9%
+     - 22.6%
+     - 21,809
    * - Clock gates
      - 214
      - 0.2%
-   * - Clock-tree buffers
+     - 214
+   * - Clock-tree buffers (the SRAMs' 33 included)
+     - 1,230
+     - 1.3%
      - 1,215
-     - 1.2%
    * - Hold cells
+     - 3,712
+     - 3.9%
      - 12,009
-     - 11.5%
    * - ... on scan inputs
+     - 776
+     -
      - 7,103
-     -
    * - ... on SRAM inputs
+     - 24
+     -
      - 2,362
-     -
    * - ... on data inputs
+     - 2,342
+     -
      - 1,861
-     -
    * - ... on other pins
-     - 683
+     - 570
      -
+     - 683
    * - Other buffers (ports, slew and setup repair)
+     - 7,082
+     - 7.4%
      - 7,023
-     - 6.7%
+   * - Standard cells
+     - 96,303
+     - 100%
+     - 104,462
+
+Of the 3,712 hold cells, 2,687 lie on paths from input ports (``jag_in_tdata``
+1,233, ``grad_in_tdata`` 912, ``len_in_tdata`` 529, 13 on other inputs); the
+record Hold-cell recovery (runs/) gives why.
 
 .. list-table:: Synthesized cells by unit (79,536 without the SRAMs)
    :header-rows: 1
@@ -506,7 +551,11 @@ mode: slew where it fails, setup
 on the paths under a 12 ps margin by sizing and buffering, with no cell moved,
 no logic rebuilt and no register copied, and hold only at ends that miss, with
 no padding of ends that meet it. Each round routes and extracts the changed
-nets again. Registers, clock gates and clock nets are also marked
+nets again. Last, every net whose wiring differs from the base's (the moved
+pins' nets, the repairs' nets and the neighbours that the router moved:
+1,046 nets in release 1.1) is repaired to a 10% slew margin with all other
+nets held, and the nets that gain a buffer are routed and extracted again.
+Registers, clock gates and clock nets are also marked
 ``dont_touch``, so the clock tree is unchanged, no register is added and every
 scan chain keeps its order.
 
@@ -522,10 +571,12 @@ the outline and every pin but the 515 moved ones to the base run.
 On the base layout the revised budgets fail by 87.7 ps in sign-off's timer
 (the flow's reads 89.7), at four bits of the scatter's beat count, from
 ``jag_in_tvalid``; the lengths keep 171 ps at 50%, since they go straight to
-registers. The pins' slew repair buffers 12 of the long pin nets, the setup repair
-mends the beat-count path by sizing (17 cells end with another size than in
-the base), no hold cell is added, and the revision closes with the figures of
-the record Top-level revision (runs/).
+registers. On the base of release 1.1 the pins' slew repair buffers 11 of
+the long pin nets, the setup repair mends the beat-count path by sizing (20
+cells end with another size than in the base), no hold cell is added, the
+changed nets need no further slew repair, and 0.06% of the cells change (11
+added, 20 resized, 31 moved). Release 1.0's figures are in the record
+Top-level revision (runs/).
 
 Verification
 ------------

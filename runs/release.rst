@@ -4,7 +4,8 @@ Release runs
 A release run rebuilds both revisions from a clean checkout with one ``make
 signoff`` and signs both off, as a new user would: the project cloned into a
 new folder, ``build/`` linked to an empty folder, on 15 cores with 47 GB of
-memory and 32 GB of swap. Runs 1 and 2 used ``make signoff
+memory. Runs 1 to 3 (release 1.0) had 32 GB of swap beside it; run 4 had
+20 GB, and run 5, the release of 1.1, none. Runs 1 and 2 used ``make signoff
 ECO_SIGNOFF_FLAGS=--record``: the base's sign-off compares its figures with
 runs/signoff.csv, and the revision's writes its own, since the file held none
 of the revision before. Run 3 used ``make signoff`` alone. The clone has no locked limits beside it, so the
@@ -263,3 +264,108 @@ Other steps on the same builds
 - ``.ci/run`` on another clean clone of commit 067e19a, with an empty
   ``HOME``: passed (exit 0) in about 10 minutes; again on a clean clone of
   commit 6dba329 (26 model and cutter tests among them): passed (exit 0).
+
+Release 1.1
+-----------
+
+Release 1.1 brings the hold-cell recovery of the base (record Hold-cell
+recovery) and the answers to the review of release 1.0. Its lock-holding
+clones had the locked limits beside them, so the sign-off's ``lock`` check
+ran and passed there.
+
+Release run 4 (commit bd7cdc2): the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started 2026-12-22 at 15:09:14 UTC with ``make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` (the sign-offs one after
+the other, 8 jobs), 20 GB of swap on, to write both levels' figures into
+runs/signoff.csv. Two ``signoff run ... --only slack,power,electrical`` runs
+on release 1.0's layouts (for the before/after table) ran beside its first
+45 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 15:09:26
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 15:09:29, 15:09:49, 15:10:55, 15:11:52, 15:11:58
+   * - Base GDS and views
+     - 15:14:38, 15:15:15
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 15:16:09, 15:16:13
+   * - Revision GDS and views
+     - 15:19:02, 15:19:41
+   * - Revision own checks (beside the base's sign-off)
+     - 15:31:29
+   * - Base sign-off (8 jobs): SIGNOFF PASS, recorded
+     - 16:29:19
+   * - Revision sign-off (6 jobs): SIGNOFF PASS, recorded
+     - 17:11:22
+   * - Base own checks
+     - 16:11:58
+
+At 16:00 the base's sign-off was in its last checks (the timing audits),
+which run on one core each, and the revision's would have started only
+after them. To save that time, the ``make signoff`` process was stopped
+(its base sign-off running on to the end), and the revision's whole
+sign-off (``make signoff-run-eco ECO_SIGNOFF_FLAGS=--record``, 6 jobs) and
+the base's own checks (``make checks-base``) were started by hand in the same
+clone. ``make signoff`` itself therefore ended with exit status 2 (stopped);
+every part of it ran to the end and passed. Memory: the process tree of
+``make signoff`` held at most 30.0 GB (resident sizes summed) while the
+base's sign-off ran beside the revision's own checks, the revision's
+sign-off alone at most 26.8 GB; the machine's peak, 46.1 GB with 1.7 GB of
+swap, came while both sign-offs and the two extra runs overlapped.
+
+::
+
+   SIGNOFF PASS chartres_jde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS chartres_jde_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   base      setup/func/SS     0.010653 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   base      hold/func/FF      0.005392 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   base      slew/func/SS      0 pins over; worst u_gather.u_queue.g_bank[9].count[1]$_DFF_P_/SE 0.2723 ns (at most 0.32)
+   base      drop/VDD, VSS     2.6011 %, 2.3074 % (at most 3)
+   base      power total       111.2 mW on the run test=workload, mode func, corner TT
+   revision  setup/func/SS     0.014199 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.00302 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   revision  slew/func/SS      0 pins over; worst hold20263/A 0.3025 ns (at most 0.32)
+   revision  drop/VDD, VSS     2.6026 %, 2.3089 % (at most 3)
+   revision  power total       111.3 mW on the run test=workload, mode func, corner TT
+
+The own checks:
+
+::
+
+   floorplan check: 29 passed, 0 failed
+   utilization_pct: PASS, 45.99% (cells 14234.6 um2, macros 11938.1 um2, core 56908.9 um2), target 46% within 1 point
+   slvt_pct: PASS, 4.7% SLVT (4212 of 89071 standard cells, LVT 14038, RVT 70821), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   idle_power_pct: PASS, 6.8% (idle 2.065 mW, load 30.512 mW), limit 15%
+   eco_cells_pct: PASS, 0.06% (11 added, 20 resized, 31 moved, 0 removed of 96303 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.8% (idle 2.077 mW, load 30.633 mW), limit 15%
+
+The base's ``scan_chains`` ran on the final netlist (commit bd7cdc2's
+``check-scan``; from commit fd6984a that is ``check-scan-final``, and
+``check-scan`` runs on the placed netlist for CI). The recorded figures are
+committed in runs/signoff.csv. ``make port-logic`` on both databases gave
+the table of doc/integration.rst (Port timing), and the script of ``make
+cell-report`` (``scripts/cell_report.py``) on both final DEFs the Sizing
+tables of doc/specification.rst.
+
+``.ci/run`` on a clean clone of commit fd6984a, with an empty ``HOME``:
+passed (exit 0) in 350 s.
+
+Release run 5: the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plain ``make signoff`` from a clean checkout without swap; its record follows
+with the release commit.
+

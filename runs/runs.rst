@@ -198,3 +198,93 @@ routing.
      - 0 router violations
      - 28,091
      - Top-level revision, Release runs
+   * - ``a``, first
+     - 7cf1b27 with the chain reorder and arrival-chosen SRAM taps, margins 10, 10, 10 ps; from run ``main``'s placement
+     - final
+     - +22.4 final
+     - 0
+     - +12.5 at FF
+     - 0
+     - 0 router violations
+     - 27,797
+     - Hold-cell recovery
+   * - ``b``, first
+     - as ``a``, first, margins 0, 2, 3 ps
+     - final
+     - +37.5 final
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0 router violations
+     - 27,715
+     - Hold-cell recovery
+   * - ``a``, second
+     - as ``a``, first, SRAM taps within 60 um
+     - global route: stopped on 1 gcell edge over capacity
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     - Hold-cell recovery
+   * - ``b1``
+     - as ``a``, second, margins 0, 2, 3 ps
+     - final
+     - +10.3 final
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0 router violations
+     - 27,656
+     - Hold-cell recovery
+   * - ``b2``
+     - as ``b1``, SRAMs 40 ps ahead
+     - final
+     - +11.5 final
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0 router violations
+     - 27,676
+     - Hold-cell recovery
+   * - ``c1``
+     - as ``b1``, margins 0, 0, 1 ps
+     - final
+     - +21.9 final
+     - 0
+     - +3.6 at FF
+     - 0
+     - 0 router violations
+     - 27,619
+     - Hold-cell recovery
+   * - ``c2``
+     - 50842fc (buffered far SRAM taps, margins 0, 2, 3 ps)
+     - final
+     - +7.9 final
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0 router violations
+     - 27,544
+     - Hold-cell recovery
+   * - ``main`` (release run 4)
+     - bd7cdc2, from a clean checkout
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS; own checks pass
+     - +7.9 final (+10.7 in sign-off)
+     - 0
+     - +8.3 at FF (+5.4 in sign-off)
+     - 0
+     - 0 router violations
+     - 27,544
+     - Hold-cell recovery, Release runs
+   * - ``eco`` (release run 4)
+     - bd7cdc2, from a clean checkout, on run ``main``
+     - GDS, views, whole sign-off with ``--record``: SIGNOFF PASS; own checks pass
+     - +15.4 final (+14.2 in sign-off)
+     - 0
+     - +7.1 at FF (+3.0 in sign-off)
+     - 0
+     - 0 router violations
+     - 27,546
+     - Hold-cell recovery, Release runs

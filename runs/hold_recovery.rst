@@ -1,0 +1,301 @@
+Hold-cell recovery (release 1.1)
+================================
+
+Release 1.0 (commit 3bd0299) signed off a base of 104,462 standard cells, of
+which 12,009 were hold cells: 7,103 on scan inputs, 2,362 on the 1,268 SRAM
+inputs, 1,861 on data inputs and 683 on other pins. This record follows the
+work that brought them to 3,712, run by run, and compares both revisions
+before and after. The RTL, the constraints, the limits, the outline and the
+pins are those of release 1.0.
+
+The router's own commands behind tools/
+---------------------------------------
+
+Before any change to the design, the commands, options and messages that only
+the router has were moved out of the layout scripts into procedures of plain
+names in ``tools/router.tcl`` (commits 15df352, 1d52e6a and 7cf1b27;
+tools/README.rst lists each procedure, what it runs and the OpenROAD
+commands that would stand in for it). Nothing else was to change, and nothing
+did. Both revisions were built twice, at commit 3bd0299 (before) and at commit
+1d52e6a (after), each from the same synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final DEF
+     - SHA-256, before and after
+   * - base, run ``main``
+     - cd50ffb73ff77ecdfc2321132328b784c4dfc34a4cd338d65862d172519263a8
+   * - revision, run ``eco``
+     - a92bfa5c0ffa46ca71910ffa6c1cf4565ff7db072c16a3872e6246efc80a26e6
+
+The two final DEFs of each revision are equal byte for byte, as are every
+report that the flow writes (timing of both modes at both corners at each
+stage, limits, hold cells, wire length, router violations, the revision's
+change count): none of the 60-odd report files of either run differs. Setup
++4.1 ps at SS and hold +11.8 ps at FF in the base, +15.9 and +11.8 ps in the
+revision, before and after.
+
+Where the hold cells were
+-------------------------
+
+The routed base of release 1.0 was read with the flow's timer on its final
+database and parasitics (fast corner), and each hold cell walked back to the
+register that launches its path:
+
+- Scan links. Of the 21,636 links into scan inputs, 6,336 joined two flops
+  of one clock leaf, and 5 of those had a hold cell. Of the 15,300 links
+  between leaves, 6,272 had one or more (7,093 cells in all), although the
+  skew between the two flops' clock arrivals lay within 5 ps for most of
+  them: below their last common buffer, the 5% early and late derates on
+  the two clock paths cost 10 to 15 ps, which a link with no logic
+  (clock-to-output about 34 ps against an SI hold time of 6 ps and 8 ps of
+  uncertainty) could not pay with a 10 ps margin on top. The chains had
+  been stitched after the first global placement, in placement order, before
+  the tree existed.
+- SRAM clocks. At the fast corner each memory was clocked 0 to 80 ps after
+  the registers that drive its inputs (bank 6: 241 ps against 162 ps),
+  because its clock buffer stood at the pin and hung on a wire of up to
+  151 um from a leaf buffer's input net. The SRAMs need 50 ps of hold (55 ps
+  derated), so every input needed about two delay cells.
+- Margins. Each of the three hold repairs (after the tree, on global routes,
+  on extracted wires) added 10 ps to the 8 ps uncertainty.
+
+The changes and the attempts
+----------------------------
+
+The attempts ran the stages ``cts``, ``route`` and ``final`` of the working
+tree on the placed database of run ``main`` (commit 7cf1b27), with the
+settings given, in run folders of their own. Hold cells are the flow's final
+hold-cell report, by the pins they lead to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells (SRAM / scan / data / other)
+     - Setup at SS, hold at FF (flow)
+   * - ``main`` (7cf1b27)
+     - release 1.0
+     - 12,009 (2,362 / 7,103 / 1,861 / 683)
+     - +4.1, +11.8 ps
+   * - ``a``, first
+     - chains reordered by leaf after the tree; each SRAM fed from the tree
+       net whose arrival, measured at its pin, came nearest 25 ps before its
+       input registers; margins 10, 10, 10 ps
+     - 7,046 (524 / 1,231 / 4,462 / 829)
+     - +22.4, +12.5 ps
+   * - ``b``, first
+     - as ``a``, margins 0, 2, 3 ps
+     - 5,689 (359 / 656 / 3,903 / 771)
+     - +37.5, +7.2 ps
+   * - ``a``, second
+     - SRAM taps bounded to 60 um: the first taps ran up to 225 um from upper
+       tree nets (four memories on one), delayed those nets' registers and
+       put 1,859 delay cells before the bank-port registers' data inputs;
+       margins 10 ps
+     - stopped: the global route left one gcell edge over capacity (M4 at
+       103.7, 131.7 um, signal nets), which the flow does not pass
+     -
+   * - ``b``, second (``b1`` the same)
+     - as ``a``, second, margins 0, 2, 3 ps
+     - 4,379 (720 / 738 / 2,240 / 681)
+     - +10.3, +7.1 ps
+   * - ``b2``
+     - as ``b1`` with a 40 ps advance
+     - 5,360 (709 / 780 / 3,058 / 813)
+     - +11.5, +5.9 ps
+   * - ``c1``
+     - as ``b1``, margins 0, 0, 1 ps
+     - 4,632 (690 / 574 / 2,604 / 764)
+     - +21.9, +3.6 ps
+   * - ``c2``
+     - as ``b1``, and a net farther than 60 um is tapped through a second
+       buffer placed at its nearest pin, which drives the long wire, so that
+       the tree's net takes one buffer input; margins 0, 2, 3 ps
+     - 3,712 (24 / 776 / 2,342 / 570)
+     - +7.9, +8.3 ps
+
+Run ``c2`` is commit 50842fc; its final DEF equals that of run ``main`` of
+the record run below. In ``b1`` several memories found no earlier net within
+60 um and kept about the registers' arrival; with the buffered taps of ``c2``
+every memory but one is clocked 17 to 31 ps ahead of its input registers
+(reports/memory_clocks.rpt). A larger advance (``b2``) moved the cells to the
+paths out of the SRAMs, and smaller margins (``c1``) left more for the router's
+rounds to add.
+
+The chains keep their flops, their lengths (one of 178, eleven of 1,349 and
+five of 1,350) and their first flops; links inside one leaf went from 6,374
+to 19,809 of 21,750, and the chains' estimated wire from 59,784 to 44,020 um
+(reports/scan_reorder.rpt). 35 buffers that the placement's repairs had put
+on old links lost their loads and were removed. Both revisions' chains shift
+intact through their final netlists (own checks below).
+
+Margins, measured
+~~~~~~~~~~~~~~~~~
+
+On run ``c2``, the hold slack at the fast corner of every register data and
+scan input under 40 ps was read three ways and compared pin by pin with the
+routed database's extracted figure, for pins whose driver was the same cell
+in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Pins
+     - Estimate minus extracted: mean, median, 95th percentile
+   * - placement estimate, the routed netlist
+     - 24,905
+     - -1.0, -0.5, +1.2 ps
+   * - placement estimate, the tree stage's database
+     - 23,738
+     - -1.5, -0.5, +1.1 ps
+   * - global-route estimate, the global-route database
+     - 24,905
+     - +0.1, -0.1, +3.0 ps
+
+The tree stage's repair therefore takes no margin, the repair on global
+routes 2 ps, and the repair on extracted wires 3 ps: in release 1.0 the
+flow's routed hold slack and the sign-off's differed by 0.5 ps, and the
+router's own rounds move slack by a few ps. The difference between the
+flow's final figure and the sign-off's in this release is in the table
+below.
+
+What limits the rest
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 3,712 hold cells left, 2,687 lie on paths from input ports:
+``jag_in_tdata`` 1,233, ``grad_in_tdata`` 912, ``len_in_tdata`` 529 and 13
+on the other inputs (in release 1.0: 2,381 of 12,009). The port budgets
+give an input no minimum delay outside the block, counted from the mean
+clock arrival at the registers, and the port registers along the edges are
+clocked after that mean (within the sign-off's window of 30 ps), so each
+such input needs about 8 ps of uncertainty, its register's hold time and
+that lateness in delay cells: 1.8 to 2.4 cells an input bit. Clocking the
+input registers earlier would cost the setup of the inputs that meet logic
+(``jag_in_tvalid`` through 13 cells) and was not tried. The other 1,025 lie
+inside the block.
+
+Both revisions before and after
+-------------------------------
+
+Before: release 1.0, whose layouts the release runs rebuilt identically;
+sign-off figures from its release run 3 (commit 6dba329) and, for the items
+that the README did not carry (setup and hold of each mode at each corner,
+leakage), from ``signoff run ... --only slack,power,electrical`` on the same
+layouts rebuilt at commit 3bd0299 (whose figures equal release run 3's to the
+last digit). After: release 1.1, release run 4 (``make signoff`` with
+``--record`` from a clean checkout of commit bd7cdc2; runs/release.rst).
+Sign-off figures are at SS for setup and slew, FF for hold, TT for power on
+the workload run; ``scripts/signoff_figures.py`` prints them from each run's
+report. Flow figures are the flow's final report; own checks are those of
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 1.0
+     - Base, 1.1
+     - Revision, 1.0
+     - Revision, 1.1
+   * - Hold cells (SRAM / scan / data / other), flow report
+     - 12,009 (2,362 / 7,103 / 1,861 / 683)
+     - 3,712 (24 / 776 / 2,342 / 570)
+     - 12,009, none added
+     - 3,712, none added
+   * - Standard cells (``make cell-report``)
+     - 104,462
+     - 96,303
+     - 104,474
+     - 96,314
+   * - Standard-cell area, sign-off
+     - 15,971.5 um2
+     - 15,426.1 um2
+     - 15,973.2 um2
+     - 15,428.1 um2
+   * - Power at TT on the workload, sign-off (leakage)
+     - 111.4 mW (2.41 mW)
+     - 111.2 mW (2.41 mW)
+     - 111.5 mW (2.41 mW)
+     - 111.3 mW (2.41 mW)
+   * - Idle share, own check ``idle_power_pct``
+     - 6.1% (1.876 of 30.760 mW)
+     - 6.8% (2.065 of 30.512 mW)
+     - 6.1% (1.891 of 30.897 mW)
+     - 6.8% (2.077 of 30.633 mW)
+   * - Setup, ``func`` at SS / FF, sign-off
+     - +6.1 / +228.2 ps
+     - +10.7 / +218.7 ps
+     - +14.1 / +192.0 ps
+     - +14.2 / +187.4 ps
+   * - Setup, ``shift`` at SS / FF, sign-off
+     - +658.8 / +807.4 ps
+     - +675.8 / +818.3 ps
+     - +658.8 / +807.4 ps
+     - +675.8 / +818.3 ps
+   * - Hold, ``func`` at FF / SS, sign-off
+     - +11.3 / +31.1 ps
+     - +5.4 / +22.1 ps
+     - +10.9 / +31.1 ps
+     - +3.0 / +22.1 ps
+   * - Hold, ``shift`` at FF / SS, sign-off
+     - +11.3 / +31.1 ps
+     - +5.4 / +22.1 ps
+     - +10.9 / +31.1 ps
+     - +3.0 / +22.1 ps
+   * - Setup at SS, hold at FF, flow
+     - +4.1, +11.8 ps
+     - +7.9, +8.3 ps
+     - +15.9, +11.8 ps
+     - +15.4, +7.1 ps
+   * - Wire length, sign-off
+     - 1,196,940 um
+     - 1,168,070 um
+     - 1,269,780 um
+     - 1,240,970 um
+   * - Worst slew at SS, sign-off (limit 0.32, aim 0.304 ns)
+     - 0.2841 ns, ``scan_enable_chain_14_leaf_2_buffer/A``
+     - 0.2723 ns, a scan enable pin (``u_gather.u_queue.g_bank[9].count[1]$_DFF_P_/SE``)
+     - 0.3198 ns, ``hold20436/Y``
+     - 0.3025 ns, ``hold20263/A``, a base delay cell on the moved pin net ``grad_in_tdata[28]``
+   * - Scan chains
+     - 17: one of 178, eleven of 1,349, five of 1,350 flops
+     - the same lengths, reordered by leaf
+     - the base's
+     - the base's, shift intact (``make check-eco-scan``)
+   * - DRC, sign-off ``drc``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Router violations after fill, flow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Cells changed by the revision (own check ``eco_cells_pct``)
+     -
+     -
+     - 0.04% (12 added, 17 resized, 15 moved)
+     - 0.06% (11 added, 20 resized, 31 moved)
+
+What each change gained is in the attempts above. Sign-off's hold at FF in
+the base fell from +11.3 to +5.4 ps, as the margins meant: its worst end is
+now an SRAM write-data input (``port_write_data[419]`` to bank 6's
+``wd_in[35]``), where the flow read +8.3 ps, so the routed stage's 3 ps
+margin is what separated the two. Setup at SS rose from +6.1 to +10.7 ps in
+the base, with the same worst path (``jag_in_tvalid`` to the scatter's beat
+count). The idle share rose from 6.1% to 6.8% (idle +0.19 mW, load -0.25 mW). The
+15 added tap buffers of the SRAM clocks, strong buffers that toggle at idle
+with the SRAMs, are the likely cause; the idle power was not broken down by
+cell to confirm it.
+
+In the revision, hold at FF is +3.0 ps at the same SRAM input as the base's
+(2.4 ps less than in the base; which of the revision's changes near that
+path took it was not traced), and the worst slew, 0.3025 ns, is on a moved pin's net: the
+script repairs those nets to 288 ps in its own timer, and the sign-off reads
+a port-driven net's slew up to 5% higher. Both meet the aim of 0.304 ns, the
+revision's by 1.5 ps.
