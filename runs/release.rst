@@ -8,9 +8,9 @@ memory. Runs 1 to 3 (release 1.0) had 32 GB of swap beside it; run 4 had
 20 GB, and run 5, the release of 1.1, none. Runs 1 and 2 used ``make signoff
 ECO_SIGNOFF_FLAGS=--record``: the base's sign-off compares its figures with
 runs/signoff.csv, and the revision's writes its own, since the file held none
-of the revision before. Run 3 used ``make signoff`` alone. The clone has no locked limits beside it, so the
-sign-off's ``lock`` check reads N/A there; ``signoff lock`` in the working
-checkout passed at the same commits.
+of the revision before. Run 3 used ``make signoff`` alone. The clones of runs 1 to 3 had no locked
+limits beside them, so the sign-off's ``lock`` check read N/A there;
+``signoff lock`` in the working checkout passed at the same commits.
 
 Release run 1 (commit 067e19a): the revision failed
 ----------------------------------------------------
@@ -363,9 +363,92 @@ tables of doc/specification.rst.
 ``.ci/run`` on a clean clone of commit fd6984a, with an empty ``HOME``:
 passed (exit 0) in 350 s.
 
-Release run 5: the release
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release run 5 (commit ebfd56e): the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Plain ``make signoff`` from a clean checkout without swap; its record follows
-with the release commit.
+Started 2026-12-22 at 18:27:27 UTC with plain ``make signoff`` (the
+sign-offs one after the other, 8 jobs each, each beside the other
+revision's own checks) in a clean clone of commit ebfd56e, ``build/``
+linked to an empty folder, the locked limits beside the clone, on 15 cores
+with 47 GB of memory and no swap configured. Nothing else ran on the machine
+beside it. ``make signoff`` ended with exit status 0 at 20:50:33, after
+2 hours 23 minutes. Commit ebfd56e differs from the release commit in
+README.rst, doc/ and runs/ only.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 18:27:41
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 18:27:44, 18:28:05, 18:29:07, 18:29:50, 18:30:02
+   * - Base GDS and views
+     - 18:32:22, 18:32:55
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 18:33:56, 18:34:11
+   * - Revision GDS and views
+     - 18:36:44, 18:37:20
+   * - Revision own checks (beside the base's sign-off)
+     - 18:48:03
+   * - Base sign-off (8 jobs): SIGNOFF PASS
+     - 19:42:24
+   * - Base own checks (beside the revision's sign-off)
+     - 19:53:23
+   * - Revision sign-off (8 jobs): SIGNOFF PASS
+     - 20:50:21
+
+Memory, sampled every 10 s (``free`` for the machine, resident sizes summed
+over the process tree of ``make signoff``): the process tree held at most
+30.2 GB, at 19:49:28, while the revision's sign-off ran beside the base's
+own checks; in the base's sign-off phase at most 28.0 GB (18:43:25). The
+machine's memory in use peaked at 30.5 GB of 47 GB; no swap was configured,
+so none was used. The plain command therefore fits the machine it ships
+for with about 16 GB to spare (review finding R4-3).
+
+Both final DEFs equal those of release run 4 (SHA-256 2c82b202... for the
+base, 712b978a... for the revision), and both sign-offs' ``record`` checks
+(20 of 20 figures) compared them with release run 4's figures in
+runs/signoff.csv and found them equal.
+
+::
+
+   SIGNOFF PASS chartres_jde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chartres_jde_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   base      setup/func/SS     0.010653 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   base      hold/func/FF      0.005392 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   base      slew/func/SS      0 pins over; worst u_gather.u_queue.g_bank[9].count[1]$_DFF_P_/SE 0.2723 ns (at most 0.32)
+   base      power total       111.168 mW, leakage 2.411 mW (test=workload, mode func, corner TT)
+   base      ir, drc, routing  pass (2, 3 and 6 items)
+   revision  setup/func/SS     0.014199 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.00302 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   revision  slew/func/SS      0 pins over; worst hold20263/A 0.3025 ns (at most 0.32)
+   revision  power total       111.278 mW, leakage 2.411 mW (test=workload, mode func, corner TT)
+   revision  ir, drc, routing  pass (2, 3 and 6 items)
+
+(figures from each sign-off's report, read with
+``scripts/signoff_figures.py``.)
+
+The own checks, as ``make signoff`` printed them (base, then revision):
+
+::
+
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   utilization_pct: PASS, 45.99% (cells 14234.6 um2, macros 11938.1 um2, core 56908.9 um2), target 46% within 1 point
+   floorplan check: 29 passed, 0 failed
+   slvt_pct: PASS, 4.7% SLVT (4212 of 89071 standard cells, LVT 14038, RVT 70821), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.8% (idle 2.065 mW, load 30.512 mW), limit 15%
+   eco_cells_pct: PASS, 0.06% (11 added, 20 resized, 31 moved, 0 removed of 96303 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1366 cycles intact (178 to 1350 flops)
+   idle_power_pct: PASS, 6.8% (idle 2.077 mW, load 30.633 mW), limit 15%
+
+The base's two ``scan_chains`` lines are the placed netlist's
+(``check-scan``) and the final netlist's (``check-scan-final``); the last
+five lines are the revision's. The clone's files were unchanged at the end
+(``git status`` empty).

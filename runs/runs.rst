@@ -288,3 +288,23 @@ routing.
      - 0 router violations
      - 27,546
      - Hold-cell recovery, Release runs
+   * - ``main`` (release run 5)
+     - ebfd56e, from a clean checkout, plain ``make signoff`` without swap
+     - GDS, views, whole sign-off compared with the record: SIGNOFF PASS; own checks pass
+     - +7.9 final (+10.7 in sign-off)
+     - 0
+     - +8.3 at FF (+5.4 in sign-off)
+     - 0
+     - 0 router violations
+     - 27,544
+     - Release runs
+   * - ``eco`` (release run 5)
+     - ebfd56e, from a clean checkout, on run ``main``
+     - GDS, views, whole sign-off compared with the record: SIGNOFF PASS; own checks pass
+     - +15.4 final (+14.2 in sign-off)
+     - 0
+     - +7.1 at FF (+3.0 in sign-off)
+     - 0
+     - 0 router violations
+     - 27,546
+     - Release runs
