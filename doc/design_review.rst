@@ -247,7 +247,7 @@ covers it. Test names are runs of the testbench
        with 8 jobs; peak memory and step times are measured in the release
        run.
      - release run 5: plain ``make signoff`` from a clean checkout without
-       swap, exit status 0 after 2 hours 23 minutes, at most 30.2 GB in use
+       swap, exit status 0 after 2 hours 23 minutes, at most 30.5 GB in use
        of 47 GB (runs/release.rst)
    * - R4-4
      - The README said that a tag ``v1.0`` marks the release commit; the

@@ -452,3 +452,7 @@ The base's two ``scan_chains`` lines are the placed netlist's
 (``check-scan``) and the final netlist's (``check-scan-final``); the last
 five lines are the revision's. The clone's files were unchanged at the end
 (``git status`` empty).
+
+``.ci/run`` on a clean clone of commit 21775d8 (the release commit b1aae36
+with the release table's commit filled in), with an empty ``HOME``: passed
+(exit 0) in 322 s.
