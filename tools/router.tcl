@@ -51,9 +51,9 @@ proc repair_on_routed_wires {hold_margin rules} {
 
 # the same repair for a revision of a routed layout: setup only on paths under
 # the margin, by sizing and buffering, with no cell moved, no logic rebuilt
-# and no register copied; hold only where an end misses
-proc revise_on_routed_wires {setup_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin 0 \
+# and no register copied; hold only where an end misses the margin
+proc revise_on_routed_wires {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -repair_args {-few_cells -skip_remap -skip_cell_moves -copy_registers off} \
     -hold_args {-hold_missed_only}
