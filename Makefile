@@ -48,7 +48,8 @@ STAMP := $(PYTHON) scripts/stamp.py
 .DELETE_ON_ERROR:
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
-  checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset checks-fail bench-quality \
+  checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset check-uniform-rows \
+  uniform-sweep checks-fail bench-quality \
   check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic \
   signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report
 
@@ -292,7 +293,18 @@ check-scan-final: $(PNR_DIR)/final.def
 check-reset:
 	$(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py
 
-checks: check-floorplan check-utilization check-slvt check-scan check-reset
+# throughput of uniform-row jobs (every sample of one length) against 90%, each
+# output beat checked, from tb/uniform_rows_tb.sv
+check-uniform-rows:
+	$(CHECK_ENV) $(PYTHON) scripts/check_uniform_rows.py --build $(BUILD)/checks/uniform_rows
+
+checks: check-floorplan check-utilization check-slvt check-scan check-reset check-uniform-rows
+
+# every uniform-row job with rows of 32 elements or more, at either lane count
+SWEEP_LANES ?= 8
+uniform-sweep:
+	SIMULATOR='$(check_simulator)' $(PYTHON) scripts/uniform_sweep.py --lanes $(SWEEP_LANES) --jobs $(THREADS) \
+	  --build $(BUILD)/checks/uniform_sweep_$(SWEEP_LANES)
 
 # ports that meet logic before their nearest register, at the base budgets
 # and at the revision's, from the run's routed database
@@ -330,6 +342,8 @@ checks-fail:
 	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
 	! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
 	  tests/cases/idle_power_bad/idle_power.rpt
+	$(CHECK_ENV) $(PYTHON) scripts/check_uniform_rows.py --replace tests/cases/uniform_rows_bad/jde_ctrl.sv \
+	  --build $(BUILD)/checks/uniform_rows_bad | grep -q '^uniform_rows_pct: FAIL lowest'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def \
 	  | grep -q '^eco_cells_pct: FAIL'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised_macro.def \

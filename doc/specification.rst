@@ -67,10 +67,82 @@ Staging banks
 A bank word holds four consecutive elements of one sample. The 16 banks of
 256 words hold eight tile slots of 16 rows of up to 128 elements. Word w of
 local sample s in slot q lives in bank (sigma(s) + w) mod 16 at address
-32q + w, with sigma(s) = K s mod 16 and K of 1 or 9. A column (word w of all
-16 samples) then lies in 16 different banks at one address, and 16
-consecutive words of a row lie in 16 different banks. Undoing K = 9 after the
-rotation by w is a swap of the odd samples between the two halves.
+32q + w, with sigma(s) = K s mod 16 and K odd. A column (word w of all 16
+samples) then lies in 16 different banks at one address, and 16 consecutive
+words of a row lie in 16 different banks.
+
+K is chosen from M when the job starts, by the table below. In a stream of
+rows of length M, each with W = ceil(M/4) words, row s + 1 then starts K - W
+banks after the end of row s, modulo 16. For W odd, K = W puts the first word
+of each row in the bank of the last word of the row before. For W even, K = W
++ 1 makes the stream run through the banks without a gap. Both keep the banks
+of a row boundary from meeting again at the next boundary, which is what held
+uniform rows below the throughput target with one K for every M. The table
+takes, for each value of W mod 16, the K with the highest lowest figure of the
+cycle model over every uniform job with rows of 32 elements or more (see
+Throughput), 9 on a tie.
+
+.. list-table:: Bank skew K
+   :header-rows: 1
+
+   * - W mod 16
+     - K, M a multiple of 4
+     - K, M = 2 mod 4 (16 lanes)
+   * - 0
+     - 9
+     - 9
+   * - 1
+     - 1
+     - 9
+   * - 2
+     - 9
+     - 9
+   * - 3
+     - 5
+     - 3
+   * - 4
+     - 5
+     - 3
+   * - 5
+     - 5
+     - 5
+   * - 6
+     - 9
+     - 5
+   * - 7
+     - 9
+     - 7
+   * - 8
+     - 9
+     - 9
+   * - 9
+     - 9
+     - 9
+   * - 10
+     - 5
+     - 13
+   * - 11
+     - 9
+     - 11
+   * - 12
+     - 13
+     - 13
+   * - 13
+     - 13
+     - 13
+   * - 14
+     - 13
+     - 13
+   * - 15
+     - 5
+     - 15
+
+The column side undoes the mapping after the rotation by w. Sample s of word w
+is in bank K s + w. For K = 1 + 4a, that is bank s + w + 4 (a s mod 4), a
+further rotation by 4 or 8 that depends only on s mod 4, so it costs no more
+select levels than one K did. K = 3 mod 4 is -(1 + 4a) and adds a reversal of
+the sample order. Only M = 2 mod 4 uses it, which the 8-lane configuration
+refuses, so that configuration has no reversal stage.
 
 Each side of a job works in its own order. The column side (the readout
 forward, the gradient write backward) moves one column in one cycle. The
@@ -97,7 +169,7 @@ of three words and the capture register, so each bank's words come back in
 row order and are put back in stream order by the compaction crossbar.
 
 The structure, K and the queue depths rest on the cycle model (see
-Throughput), which gives 97.1% on the workload at 8 lanes. K is 9 for every M.
+Throughput), which gives 98.3% on the workload at 8 lanes.
 A circular queue of 16 words in row order reached only 71% at M = 80, because a
 queue entry is held for two cycles after its grant and the jagged side
 receives its grants in bursts between columns, and one of 32 words reached

@@ -57,8 +57,8 @@ Job signals
      - words of a clipped row, ceil(M/4), 4 to 32
    * - ``job_tiles`` [5:0]
      - T = ceil(N/16), 1 to 32
-   * - ``job_skew``
-     - 0 for K = 1, 1 for K = 9
+   * - ``job_skew`` [3:0]
+     - K, odd, from M (Bank mapping)
 
 All five values are static from ``job_start`` to the job's end. Units ignore
 arbiter grants, bounds data and the other direction's signals unless their own
@@ -70,12 +70,15 @@ Bank mapping
 
 Word w (elements 4w to 4w+3) of local sample s (0 to 15) of tile t lives in
 tile slot q = t mod 8, bank (sigma(s) + w) mod 16, address 32q + w, where
-sigma(s) = K s mod 16. With K = 9, sigma(s) = s for even s and s + 8 mod 16
-for odd s. Element 4w+e is in bits 16e+15:16e of the word.
+sigma(s) = K s mod 16. Element 4w+e is in bits 16e+15:16e of the word.
 
-``jde_ctrl`` sets K = 9 for every M, which the cycle model (Specification,
-Throughput) shows at or above K = 1 on the workload. ``job_skew`` keeps both
-mappings so that K = 1 can be measured.
+``jde_ctrl`` registers K with ``job_words`` from a table on ceil(M/4) mod 16
+and, at 16 lanes, on M mod 4 (Specification, Staging banks). The scatter and
+the gather compute sigma(s) as a 4-bit product. The readout rotates a column
+by w mod 4 and then, for each sample s, by 4 (w/4 + a s) mod 16, where K = 1
++ 4a, or K = -(1 + 4a) followed by the reversal s to -s. The gradient write
+undoes this with K^-1 = K^3. Bit 1 of ``job_skew`` is tied low at 8 lanes,
+where no K is 3 mod 4, so that configuration has no reversal stage.
 
 Row-bounds memories (``jde_offset``)
 ------------------------------------
@@ -91,8 +94,7 @@ The offset unit serves two read clients, each with one port per memory:
   backward jobs. A request in cycle t (``row_read_enable[r]``,
   ``row_read_address[r]``) is always served. ``bounds_data[r]`` holds the word
   in cycle t+2, when ``row_read_valid[r]`` is high.
-* The column port (``column_read_*``): the readout in forward jobs and the
-  gradient write in backward jobs. A request is served in cycle t only if
+* The column port (``column_read_*``): the gradient write in backward jobs. A request is served in cycle t only if
   ``column_read_grant[r]`` is high in that cycle (combinational: no row request
   on memory r). A served request returns in cycle t+2 with
   ``column_read_valid[r]``.
@@ -212,9 +214,12 @@ the job. Only a core reset clears it.
 Readout (``jde_readout``)
 -------------------------
 
-For tile t, once the scatter's ``tiles_done`` > t, the readout reads the c of
-its 16 samples through the column port, applies the cut and N (samples at or
-beyond N, and from the cut on, are zero), and then reads columns w = 0 to
+The readout keeps the kept length (c/2) of every sample as the scatter's
+bounds reads land (``landed_valid``, ``landed_sample``, ``landed_pairs``), in
+a store of eight tile slots. For tile t, once the scatter's ``tiles_done`` > t,
+it takes the 16 lengths from slot t mod 8, applies the cut and N (samples at or
+beyond N, from the cut on, and any sample the scatter has not read, which has
+length 0 once the stream has ended, are zero), and then reads columns w = 0 to
 ``job_words``-1 of slot t mod 8 with masks of the live words (4w < the sample's
 effective c). Each column comes back in bank order four cycles after its
 request. The readout rotates it back by w, undoes the skew, zero-fills every
@@ -230,6 +235,14 @@ at each edge whether its beat was taken. Column reads are issued only when the
 beats they give are sure to find room. ``tiles_freed`` counts tiles whose
 last column read has been presented, ``tiles_sent`` tiles whose last beat has
 been taken, and ``beat_sent`` pulses for each beat taken.
+
+A forward job would otherwise use the row-bounds memories three times a row:
+the offset unit's write, the scatter's read and the readout's. Two single-port
+memories then give at most two thirds of a row a cycle, which held rows of 32
+to 44 elements below one beat a clock. The scatter reads the bounds of a
+sample only when ``tiles_fetched`` (tiles the readout has taken from its
+store) + 8 is above the sample's tile, so a store slot is never written before
+its tile has been taken. The readout no longer uses the column port.
 
 Gradient write (``jde_grad_write``)
 -----------------------------------
@@ -256,7 +269,12 @@ The gather reads rows sample-major. For each sample i below N, once the
 gradient write's ``tiles_done`` passes its tile, it reads the bounds word
 through the row port and queues the read of words w = 0 to ceil(e/4)-1, where
 e is c_i limited by the backward cut. The bounds word of sample N-1 is read
-first, for S. The gather queues words per bank in row order and shows them to the arbiter
+first, for S. Decoded rows wait for the beat assembly in a queue of eight
+(``ROW_DEPTH``), and a bounds read is issued only while the queue, the word
+being decoded and the reads in flight leave room. This loop takes about seven
+cycles, so the queue must hold seven rows or more for one row a cycle, the rate
+of rows of 32 elements. With four, rows of 32 to 40 elements stayed at five
+rows in seven cycles. The gather queues words per bank in row order and shows them to the arbiter
 as entries b and b+16. A read is shown only while its bank
 has room in the return store (three words and the capture register), so each
 bank's words return in row order and need no tag. Each beat is assembled from

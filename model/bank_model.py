@@ -9,8 +9,15 @@ SLOTS = 8
 ALL_BANKS = (1 << BANKS) - 1
 
 
+# K by words of M modulo 16, for M a multiple of four and for M = 2 mod 4
+SKEW_TABLE = {
+    0: (9, 1, 9, 5, 5, 5, 9, 9, 9, 9, 5, 9, 13, 13, 13, 5),
+    2: (9, 9, 9, 3, 3, 5, 5, 7, 9, 9, 13, 11, 13, 13, 13, 15),
+}
+
+
 def skew_rule(max_length):
-    return 9 if 5 <= math.ceil(max_length / 4) % 16 <= 12 else 1
+    return SKEW_TABLE[max_length % 4][math.ceil(max_length / 4) % 16]
 
 
 def bank_of(sample, word, skew):
@@ -20,14 +27,14 @@ def bank_of(sample, word, skew):
 @dataclass
 class Settings:
     structure: str = "bank"
-    skew: int = 9
+    skew: int | None = None
 
     # bank queues
     bank_words: int = 3
     write_ports: int = 2
     gather_bank_words: int = 4
     store_words: int = 4
-    row_records: int = 5
+    row_records: int = 9
 
     # circular queue
     queue_words: int = 32
@@ -407,7 +414,8 @@ class BankScatter(Scatter):
 
 
 def forward(lengths, max_length, settings):
-    layout = Layout(lengths, max_length, settings.skew)
+    skew = skew_rule(max_length) if settings.skew is None else settings.skew
+    layout = Layout(lengths, max_length, skew)
     readout = Readout(layout, settings)
     scatter = (BankScatter if settings.structure == "bank" else CircularScatter)(layout, settings)
     done_seen = 0
@@ -622,7 +630,8 @@ class BankGather(Gather):
 
 
 def backward(lengths, max_length, settings):
-    layout = Layout(lengths, max_length, settings.skew)
+    skew = skew_rule(max_length) if settings.skew is None else settings.skew
+    layout = Layout(lengths, max_length, skew)
     writer = GradientWrite(layout, settings)
     gather = (BankGather if settings.structure == "bank" else CircularGather)(layout, settings)
     done_seen = 0

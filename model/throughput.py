@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.bank_model import Settings, random_lengths, run
+from model.bank_model import Settings, random_lengths, run, skew_rule
 
 SAMPLES = 512
 WORKLOAD = (32, 80, 128)
@@ -22,6 +22,7 @@ STRUCTURES = {
     "circular queue of 32 words": Settings(structure="circular", queue_words=32),
 }
 CHOSEN = "bank queues of 3 words, two writes a bank"
+RELEASE = Settings(skew=9, row_records=5)
 
 
 def measure(task):
@@ -30,7 +31,13 @@ def measure(task):
         lengths = random_lengths(value, SAMPLES, lanes=lanes)
     else:
         lengths = np.full(SAMPLES, value)
-    return run(direction, lengths, max_length, STRUCTURES[name]).throughput_pct
+    settings = RELEASE if name == "release" else STRUCTURES[name]
+    return run(direction, lengths, max_length, settings).throughput_pct
+
+
+def uniform_cases(lanes):
+    step = 4 if lanes == 8 else 2
+    return [(length, max_length) for length in range(32, 129, step) for max_length in range(length, 129, step)]
 
 
 def list_table(title, header, rows):
@@ -99,7 +106,6 @@ def main():
     uniform = {}
     for task, result in zip(tasks, pool.map(measure, tasks)):
         uniform[(task[1], task[4], task[3])] = result
-    pool.close()
 
     rows = [[length, "yes" if length % 4 == 0 else "no",
              figure(uniform[(length, length, "forward")]),
@@ -111,11 +117,50 @@ def main():
             for lanes, lengths in ((8, (120, 124)), (16, (120, 126))) for length in lengths]
     print(list_table("Long rows at M = 128", ["L", "M", "Lanes", "Forward", "Backward"], rows))
 
+    # every uniform job with rows of 32 elements or more, K = 9 against K from M
+    tasks = [("uniform", length, lanes, direction, max_length, name)
+             for name in ("release", CHOSEN) for lanes in LANES
+             for length, max_length in uniform_cases(lanes) for direction in DIRECTIONS]
+    sweep = {}
+    for task, result in zip(tasks, pool.map(measure, tasks, chunksize=8)):
+        _, length, lanes, direction, max_length, name = task
+        sweep[(name, lanes, max_length, length, direction)] = result
+    pool.close()
+
+    def lowest(name, lanes, max_length):
+        return min((result, length, direction)
+                   for (name_, lanes_, max_length_, length, direction), result in sweep.items()
+                   if (name_, lanes_, max_length_) == (name, lanes, max_length))
+
+    def cell(name, lanes, max_length):
+        if lanes == 8 and max_length % 4:
+            return ""
+        result, length, direction = lowest(name, lanes, max_length)
+        return f"{figure(result)} ({length} {direction[0].upper()})"
+
+    rows = [[max_length, skew_rule(max_length)]
+            + [cell(name, lanes, max_length) for lanes in LANES for name in ("release", CHOSEN)]
+            for max_length in range(32, 129, 2)]
+    print(list_table("Uniform rows of 32 elements or more, lowest over L and direction",
+                     ["M", "K", "8 lanes, K = 9", "8 lanes, K from M", "16 lanes, K = 9", "16 lanes, K from M"],
+                     rows))
+    for lanes in LANES:
+        for name in ("release", CHOSEN):
+            found = [(result, length, max_length, direction)
+                     for (name_, lanes_, max_length, length, direction), result in sweep.items()
+                     if (name_, lanes_) == (name, lanes)]
+            low = min(found)
+            below = sum(result < TARGET for result, *_ in found)
+            label = "K = 9" if name == "release" else "K from M"
+            print(f"{lanes} lanes, {label}: {len(found)} jobs, {below} below {TARGET:.0f}%, "
+                  f"lowest {figure(low[0])} (L {low[1]}, M {low[2]}, {low[3]})")
+    print()
+
     # cases with rows of 32 elements or more below the target
     print("Below target:")
-    for (length, max_length, direction), result in sorted(uniform.items()):
-        if length >= 32 and result < TARGET:
-            print(f"  L {length}, M {max_length}, {direction}: {figure(result)}")
+    for (name, lanes, max_length, length, direction), result in sorted(sweep.items()):
+        if name == CHOSEN and result < TARGET:
+            print(f"  {lanes} lanes, L {length}, M {max_length}, {direction}: {figure(result)}")
     for (lanes, direction, max_length, name), found in sorted(random.items()):
         if name == CHOSEN and min(found) < TARGET:
             print(f"  random, {lanes} lanes, M {max_length}, {direction}: {figure(min(found))}")

@@ -121,7 +121,7 @@ module chartres_jde #(
   logic [7:0]  job_max_length;
   logic [5:0]  job_words;
   logic [5:0]  job_tiles;
-  logic        job_skew;
+  logic [3:0]  job_skew;
 
   logic        lengths_done;
   logic [15:0] total_pairs;
@@ -246,15 +246,22 @@ module chartres_jde #(
   logic [1:0][7:0]  scatter_read_address;
   logic [1:0]       gather_read_enable;
   logic [1:0][7:0]  gather_read_address;
-  logic [1:0]       readout_read_enable;
-  logic [1:0][7:0]  readout_read_address;
   logic [1:0]       gradient_read_enable;
   logic [1:0][7:0]  gradient_read_address;
 
+  // the readout takes its lengths from the scatter's reads, so only the
+  // gradient write uses the column port
   assign row_read_enable     = scatter_read_enable | gather_read_enable;
   assign row_read_address    = job_backward ? gather_read_address : scatter_read_address;
-  assign column_read_enable  = readout_read_enable | gradient_read_enable;
-  assign column_read_address = job_backward ? gradient_read_address : readout_read_address;
+  assign column_read_enable  = gradient_read_enable;
+  assign column_read_address = gradient_read_address;
+
+  // lengths of the scatter's reads, for the readout
+  logic [1:0]       landed_valid;
+  logic [9:0]       landed_sample;
+  logic [1:0][6:0]  landed_pairs;
+  logic [9:0]       samples_landed;
+  logic [5:0]       readout_tiles_fetched;
 
   jde_offset #(
     .XBAR_LANES(XBAR_LANES)
@@ -356,6 +363,7 @@ module chartres_jde #(
     .job_max_length     (job_max_length),
     .job_tiles          (job_tiles),
     .job_skew           (job_skew),
+    .tiles_fetched      (readout_tiles_fetched),
     .lengths_done       (lengths_done),
     .total_pairs        (total_pairs),
     .bounds_count       (bounds_count),
@@ -371,6 +379,10 @@ module chartres_jde #(
     .bank_write_data    (scatter_write_data),
     .tiles_freed        (readout_tiles_freed),
     .tiles_done         (scatter_tiles_done),
+    .landed_valid       (landed_valid),
+    .landed_sample      (landed_sample),
+    .landed_pairs       (landed_pairs),
+    .samples_landed     (samples_landed),
     .done               (scatter_done),
     .cut_valid          (forward_cut_valid),
     .cut_sample         (forward_cut_sample),
@@ -396,11 +408,11 @@ module chartres_jde #(
     .job_words          (job_words),
     .job_tiles          (job_tiles),
     .job_skew           (job_skew),
-    .read_enable        (readout_read_enable),
-    .read_address       (readout_read_address),
-    .read_grant         (column_read_grant),
-    .read_valid         (column_read_valid),
-    .bounds_data        (bounds_data),
+    .landed_valid       (landed_valid),
+    .landed_sample      (landed_sample),
+    .landed_pairs       (landed_pairs),
+    .samples_landed     (samples_landed),
+    .tiles_fetched      (readout_tiles_fetched),
     .cut_valid          (forward_cut_valid),
     .cut_sample         (forward_cut_sample),
     .cut_element        (forward_cut_element),

@@ -30,7 +30,7 @@ module jde_ctrl #(
   output logic [7:0]  job_max_length,
   output logic [5:0]  job_words,
   output logic [5:0]  job_tiles,
-  output logic        job_skew,
+  output logic [3:0]  job_skew,
 
   // unit status
   input  logic        lengths_done,
@@ -118,8 +118,34 @@ module jde_ctrl #(
   assign words = job_max_length[7:2] + 6'(job_max_length[1:0] != 2'd0);
   assign tiles = job_samples[9:4] + 6'(job_samples[3:0] != 4'd0);
 
-  // the skew of 9 serves every M
-  assign job_skew = 1'b1;
+  // bank skew K, odd, from M (Specification, Bank mapping). Values of 3 mod 4
+  // reverse the columns and stand only where M is 2 mod 4, which the 8-lane
+  // configuration refuses, so that its column data path needs no reversal
+  logic [3:0] skew;
+
+  always_comb begin
+    case ({(XBAR_LANES == 16) & job_max_length[1], words[3:0]})
+      5'h01:          skew = 4'd1;
+      5'h03, 5'h04,
+      5'h05, 5'h0a,
+      5'h0f, 5'h15,
+      5'h16:          skew = 4'd5;
+      5'h0c, 5'h0d,
+      5'h0e, 5'h1a,
+      5'h1c, 5'h1d,
+      5'h1e:          skew = 4'd13;
+      5'h13, 5'h14:   skew = 4'd3;
+      5'h17:          skew = 4'd7;
+      5'h1b:          skew = 4'd11;
+      5'h1f:          skew = 4'd15;
+      default:        skew = 4'd9;
+    endcase
+  end
+
+  // bit 1 is held low at 8 lanes, so that synthesis drops the reversal
+  logic [3:1] skew_held;
+
+  assign job_skew = {skew_held[3:2], (XBAR_LANES == 16) & skew_held[1], 1'b1};
 
   // job end
   logic        forward_end;
@@ -236,6 +262,7 @@ module jde_ctrl #(
       descriptor_backward <= 1'b0;
       job_words           <= 6'd0;
       job_tiles           <= 6'd0;
+      skew_held           <= 3'b100;
       bounds_samples      <= 10'd0;
       bounds_max_length   <= 8'd0;
     end else begin
@@ -248,6 +275,7 @@ module jde_ctrl #(
       if (state == STATE_CHECK) begin
         job_words <= words;
         job_tiles <= tiles;
+        skew_held <= skew[3:1];
       end
 
       if (forward_end) begin

@@ -17,7 +17,7 @@ module jde_gather #(
   input  logic [9:0]                       job_samples,
   input  logic [7:0]                       job_max_length,
   input  logic [5:0]                       job_tiles,
-  input  logic                             job_skew,
+  input  logic [3:0]                       job_skew,
 
   output logic [1:0]                       read_enable,
   output logic [1:0][7:0]                  read_address,
@@ -42,7 +42,7 @@ module jde_gather #(
 );
 
   localparam int STORE_DEPTH = 3;
-  localparam int ROW_DEPTH   = 4;
+  localparam int ROW_DEPTH   = 8;
 
   logic        finished;
   logic        total_zero;

@@ -8,7 +8,7 @@ module jde_gather_rows #(
   input  logic             job_start,
   input  logic             job_backward,
   input  logic [9:0]       job_samples,
-  input  logic             job_skew,
+  input  logic [3:0]       job_skew,
   input  logic [5:0]       tiles_done,
   input  logic             cut_valid,
   input  logic [4:0]       cut_tile,
@@ -148,7 +148,7 @@ module jde_gather_rows #(
     start[4:0],
     width,
     pairs,
-    job_skew ? {local_sample[3] ^ local_sample[0], local_sample[2:0]} : local_sample,
+    4'(job_skew * local_sample),
     tile[2:0],
     width != 7'd0 && row_end == total_pairs,
     local_sample == 4'd15 || captured_sample == last_sample

@@ -14,7 +14,7 @@ module jde_grad_write (
   input  logic [7:0]        job_max_length,
   input  logic [5:0]        job_words,
   input  logic [5:0]        job_tiles,
-  input  logic              job_skew,
+  input  logic [3:0]        job_skew,
 
   output logic [1:0]        read_enable,
   output logic [1:0][7:0]   read_address,
@@ -295,8 +295,9 @@ module jde_grad_write (
   assign mask_live      = mask_from_next ? next_live : compare_live;
 
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      mask_skewed[position] = (job_skew && position[0]) ? mask_live[(position + 8) % 16] : mask_live[position];
+    mask_skewed = '0;
+    for (int sample = 0; sample < 16; sample++) begin
+      mask_skewed[4'(job_skew * 4'(sample))] = mask_live[sample];
     end
   end
 
@@ -323,33 +324,50 @@ module jde_grad_write (
     end
   end
 
-  // rotate each sample's half word to its bank
+  // bank b takes sample K^-1 (b - w), where K^-1 = K^3 since every odd K has
+  // K^4 = 1 mod 16. A negative skew reverses the samples first, and the last
+  // two steps rotate bank b back by 4 (w[3:2] - a (b - w)) for K^-1 = +-(1 + 4a)
   logic [511:0]      head;
   logic [15:0][31:0] half_word;
+  logic [15:0][31:0] sample_order;
   logic [15:0][31:0] rotate_one;
   logic [15:0][31:0] rotate_two;
   logic [15:0][31:0] rotate_four;
   logic [15:0][31:0] bank_word;
+  logic              reverse;
+  logic [3:0]        skew_inverse;
+  logic [3:0]        inverse_positive;
+  logic [3:0][1:0]   upper_rotation;
 
-  assign head = entry_read ? entry_data[1] : entry_data[0];
+  assign head             = entry_read ? entry_data[1] : entry_data[0];
+  assign reverse          = job_skew[1];
+  assign skew_inverse     = 4'(job_skew * job_skew * job_skew);
+  assign inverse_positive = reverse ? 4'd0 - skew_inverse : skew_inverse;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      upper_rotation[index] = consume_word[3:2] - 2'(inverse_positive[3:2] * 2'(2'(index) - consume_word[1:0]));
+    end
+  end
 
   always_comb begin
     for (int sample = 0; sample < 16; sample++) begin
       half_word[sample] = {head[256 + 16 * sample +: 16], head[16 * sample +: 16]};
     end
+    for (int sample = 0; sample < 16; sample++) begin
+      sample_order[sample] = reverse ? half_word[(16 - sample) % 16] : half_word[sample];
+    end
     for (int index = 0; index < 16; index++) begin
-      rotate_one[index] = consume_word[0] ? half_word[(index + 15) % 16] : half_word[index];
+      rotate_one[index] = consume_word[0] ? sample_order[(index + 15) % 16] : sample_order[index];
     end
     for (int index = 0; index < 16; index++) begin
       rotate_two[index] = consume_word[1] ? rotate_one[(index + 14) % 16] : rotate_one[index];
     end
     for (int index = 0; index < 16; index++) begin
-      rotate_four[index] = consume_word[2] ? rotate_two[(index + 12) % 16] : rotate_two[index];
+      rotate_four[index] = upper_rotation[index % 4][0] ? rotate_two[(index + 12) % 16] : rotate_two[index];
     end
     for (int bank = 0; bank < 16; bank++) begin
-      logic swap;
-      swap = consume_word[3] ^ (job_skew & (bank[0] ^ consume_word[0]));
-      bank_word[bank] = swap ? rotate_four[(bank + 8) % 16] : rotate_four[bank];
+      bank_word[bank] = upper_rotation[bank % 4][1] ? rotate_four[(bank + 8) % 16] : rotate_four[bank];
     end
   end
 

@@ -14,13 +14,13 @@ module jde_readout (
   input  logic [7:0]        job_max_length,
   input  logic [5:0]        job_words,
   input  logic [5:0]        job_tiles,
-  input  logic              job_skew,
+  input  logic [3:0]        job_skew,
 
-  output logic [1:0]        read_enable,
-  output logic [1:0][7:0]   read_address,
-  input  logic [1:0]        read_grant,
-  input  logic [1:0]        read_valid,
-  input  logic [1:0][29:0]  bounds_data,
+  input  logic [1:0]        landed_valid,
+  input  logic [9:0]        landed_sample,
+  input  logic [1:0][6:0]   landed_pairs,
+  input  logic [9:0]        samples_landed,
+  output logic [5:0]        tiles_fetched,
 
   input  logic              cut_valid,
   input  logic [9:0]        cut_sample,
@@ -48,7 +48,7 @@ module jde_readout (
   logic              next_valid;
   logic [15:0][6:0]  next_pairs;
 
-  jde_readout_bounds u_bounds (
+  jde_readout_lengths u_lengths (
     .clk            (clk),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
@@ -57,11 +57,11 @@ module jde_readout (
     .job_samples    (job_samples),
     .job_tiles      (job_tiles),
     .tiles_ready    ({1'b0, tiles_done}),
-    .read_enable    (read_enable),
-    .read_address   (read_address),
-    .read_grant     (read_grant),
-    .read_valid     (read_valid),
-    .bounds_data    (bounds_data),
+    .landed_valid   (landed_valid),
+    .landed_sample  (landed_sample),
+    .landed_pairs   (landed_pairs),
+    .samples_landed (samples_landed),
+    .tiles_fetched  (tiles_fetched),
     .cut_valid      (cut_valid),
     .cut_sample     (cut_sample),
     .cut_element    (cut_element),
@@ -151,10 +151,11 @@ module jde_readout (
     end
   end
 
-  // the mask is in bank order
+  // the mask is in bank order, sample s at position K s
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      live_skewed[position] = (job_skew && position[0]) ? live_low[(position + 8) % 16] : live_low[position];
+    live_skewed = '0;
+    for (int sample = 0; sample < 16; sample++) begin
+      live_skewed[4'(job_skew * 4'(sample))] = live_low[sample];
     end
   end
 
@@ -316,16 +317,30 @@ module jde_readout (
     end
   end
 
-  // rotate back by w, undo the skew and clear elements past the kept length
+  // sample s of word w is in bank K s + w. With K = -(1 + 4a) for a negative
+  // skew, the last two steps rotate index i by 4 (w[3:2] + a i) and the
+  // reversal maps s to -s
   logic [15:0][31:0] half_word;
   logic [15:0][31:0] rotate_one;
   logic [15:0][31:0] rotate_two;
   logic [15:0][31:0] rotate_four;
+  logic [15:0][31:0] rotate_eight;
   logic [15:0][31:0] sample_word;
   logic [15:0]       live;
   logic [511:0]      beat_data;
+  logic              reverse;
+  logic [3:0]        skew_positive;
+  logic [3:0][1:0]   upper_rotation;
 
-  assign live = capture_half ? capture_high : capture_low;
+  assign live          = capture_half ? capture_high : capture_low;
+  assign reverse       = job_skew[1];
+  assign skew_positive = reverse ? 4'd0 - job_skew : job_skew;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      upper_rotation[index] = capture_rotation[3:2] + 2'(skew_positive[3:2] * 2'(index));
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
@@ -338,13 +353,14 @@ module jde_readout (
       rotate_two[index] = capture_rotation[1] ? rotate_one[(index + 2) % 16] : rotate_one[index];
     end
     for (int index = 0; index < 16; index++) begin
-      rotate_four[index] = capture_rotation[2] ? rotate_two[(index + 4) % 16] : rotate_two[index];
+      rotate_four[index] = upper_rotation[index % 4][0] ? rotate_two[(index + 4) % 16] : rotate_two[index];
+    end
+    for (int index = 0; index < 16; index++) begin
+      rotate_eight[index] = upper_rotation[index % 4][1] ? rotate_four[(index + 8) % 16] : rotate_four[index];
     end
     for (int sample = 0; sample < 16; sample++) begin
-      logic swap;
-      swap = capture_rotation[3] ^ (job_skew & sample[0]);
-      sample_word[sample] = ({32{live[sample] & ~swap}} & rotate_four[sample])
-                          | ({32{live[sample] & swap}} & rotate_four[(sample + 8) % 16]);
+      sample_word[sample] = {32{live[sample]}}
+                          & (reverse ? rotate_eight[(16 - sample) % 16] : rotate_eight[sample]);
     end
     for (int sample = 0; sample < 16; sample++) begin
       beat_data[16 * sample +: 16]       = sample_word[sample][15:0];

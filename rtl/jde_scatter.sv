@@ -17,7 +17,8 @@ module jde_scatter #(
   input  logic [9:0]                      job_samples,
   input  logic [7:0]                      job_max_length,
   input  logic [5:0]                      job_tiles,
-  input  logic                            job_skew,
+  input  logic [3:0]                      job_skew,
+  input  logic [5:0]                      tiles_fetched,
 
   input  logic                            lengths_done,
   input  logic [15:0]                     total_pairs,
@@ -36,6 +37,10 @@ module jde_scatter #(
 
   input  logic [5:0]                      tiles_freed,
   output logic [5:0]                      tiles_done,
+  output logic [1:0]                      landed_valid,
+  output logic [9:0]                      landed_sample,
+  output logic [1:0][6:0]                 landed_pairs,
+  output logic [9:0]                      samples_landed,
   output logic                            done,
   output logic                            cut_valid,
   output logic [9:0]                      cut_sample,
@@ -69,24 +74,29 @@ module jde_scatter #(
   jde_scatter_bounds #(
     .DEPTH(8)
   ) u_bounds (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .job_start    (job_start),
-    .active       (active),
-    .job_samples  (job_samples),
-    .bounds_count (bounds_count),
-    .read_enable  (read_enable),
-    .read_address (read_address),
-    .read_valid   (read_valid),
-    .bounds_data  (bounds_data),
-    .pop          (pop),
-    .row_valid    (row_valid),
-    .row_end      (row_end),
-    .row_kept_end (row_kept_end),
-    .row_sample   (row_sample),
-    .known_beats  (known_beats),
-    .examined_tile(examined_tile)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .job_start     (job_start),
+    .active        (active),
+    .job_samples   (job_samples),
+    .bounds_count  (bounds_count),
+    .tiles_fetched (tiles_fetched),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_valid    (read_valid),
+    .bounds_data   (bounds_data),
+    .pop           (pop),
+    .row_valid     (row_valid),
+    .row_end       (row_end),
+    .row_kept_end  (row_kept_end),
+    .row_sample    (row_sample),
+    .known_beats   (known_beats),
+    .examined_tile (examined_tile),
+    .landed_valid  (landed_valid),
+    .landed_sample (landed_sample),
+    .landed_pairs  (landed_pairs),
+    .samples_landed(samples_landed)
   );
 
   // segment decode

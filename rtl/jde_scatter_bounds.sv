@@ -9,6 +9,7 @@ module jde_scatter_bounds #(
   input  logic             active,
   input  logic [9:0]       job_samples,
   input  logic [9:0]       bounds_count,
+  input  logic [5:0]       tiles_fetched,
 
   output logic [1:0]       read_enable,
   output logic [1:0][7:0]  read_address,
@@ -21,7 +22,12 @@ module jde_scatter_bounds #(
   output logic [3:0][8:0]  row_kept_end,
   output logic [3:0][9:0]  row_sample,
   output logic [11:0]      known_beats,
-  output logic [5:0]       examined_tile
+  output logic [5:0]       examined_tile,
+
+  output logic [1:0]       landed_valid,
+  output logic [9:0]       landed_sample,
+  output logic [1:0][6:0]  landed_pairs,
+  output logic [9:0]       samples_landed
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -48,15 +54,21 @@ module jde_scatter_bounds #(
   logic                  issue_second;
   logic [1:0]            issue_count;
 
-  // prefetch two samples a cycle, one from each memory
+  // prefetch two samples a cycle, one from each memory. The readout keeps the
+  // kept lengths of eight tiles from these reads, so a sample is read only once
+  // the readout has taken the tile eight before it
+  logic [6:0] tile_limit;
+
   assign second_sample = next_sample + 10'd1;
+  assign tile_limit    = 7'(tiles_fetched) + 7'd8;
   assign credit = (COUNT_BITS+2)'(DEPTH) - (COUNT_BITS+2)'(row_count) - (COUNT_BITS+2)'(waiting_count)
                 - (COUNT_BITS+2)'(arriving_count) - (COUNT_BITS+2)'(landing_count);
 
   assign issue_first  = active && (next_sample < job_samples) && (bounds_count > next_sample)
-                        && (credit != '0);
+                        && (7'(next_sample[9:4]) < tile_limit) && (credit != '0);
   assign issue_second = issue_first && (second_sample < job_samples)
-                        && (bounds_count > second_sample) && (credit > (COUNT_BITS+2)'(1));
+                        && (bounds_count > second_sample) && (7'(second_sample[9:4]) < tile_limit)
+                        && (credit > (COUNT_BITS+2)'(1));
   assign issue_count  = {1'b0, issue_first} + {1'b0, issue_second};
 
   always_comb begin
@@ -189,7 +201,16 @@ module jde_scatter_bounds #(
     end
   end
 
-  assign examined_tile = examined[9:4];
+  assign examined_tile  = examined[9:4];
+  assign samples_landed = examined;
+  assign landed_valid   = {landing_count == 2'd2, landing_count != 2'd0};
+  assign landed_sample  = landing_sample;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      landed_pairs[slot] = landing_word[slot][7:1];
+    end
+  end
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin

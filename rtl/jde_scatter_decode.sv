@@ -7,7 +7,7 @@ module jde_scatter_decode #(
 
   input  logic                  job_start,
   input  logic                  active,
-  input  logic                  job_skew,
+  input  logic [3:0]            job_skew,
   input  logic                  lengths_done,
   input  logic [15:0]           total_pairs,
 
@@ -284,8 +284,7 @@ module jde_scatter_decode #(
       counts_d.select_base[row]  = 6'(rows_q.first_lane[row]) + 6'd1 - 6'(upper[row])
                                    - {1'b0, segment_start[row], 1'b0};
       counts_d.word_base[row]    = ((row == 0) ? 6'(rows_q.first_word) : 6'd0) - 6'(segment_start[row]);
-      sigma[row]                 = {rows_q.sample[row][3] ^ (job_skew & rows_q.sample[row][0]),
-                                    rows_q.sample[row][2:0]};
+      sigma[row]                 = 4'(job_skew * rows_q.sample[row][3:0]);
       counts_d.bank_base[row]    = sigma[row] + counts_d.word_base[row][3:0];
       counts_d.slot[row]         = rows_q.sample[row][6:4];
     end

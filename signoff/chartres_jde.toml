@@ -19,6 +19,12 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# uniform rows at one beat a clock, which the main bench does not hold
+[[extra_bench]]
+top = "uniform_rows_tb"
+files = ["tb/jde_reference_pkg.sv", "tb/uniform_rows_tb.sv"]
+plusargs = ["+samples=512"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

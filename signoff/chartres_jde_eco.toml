@@ -45,6 +45,12 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# uniform rows at one beat a clock, which the main bench does not hold
+[[extra_bench]]
+top = "uniform_rows_tb"
+files = ["tb/jde_reference_pkg.sv", "tb/uniform_rows_tb.sv"]
+plusargs = ["+samples=512"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

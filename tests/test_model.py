@@ -168,8 +168,8 @@ def test_start_busy():
 # cycle model
 
 def test_skew_rule():
-    assert [bank_model.skew_rule(length) for length in (16, 20, 32, 48, 50, 80, 82, 112, 128)] == \
-        [1, 9, 9, 9, 1, 1, 9, 9, 1]
+    assert [bank_model.skew_rule(length) for length in (16, 20, 32, 42, 48, 50, 58, 74, 80, 82, 112, 128)] == \
+        [5, 5, 9, 11, 13, 13, 15, 3, 5, 5, 13, 9]
 
 
 def test_bank_model_clean_case():
