@@ -50,7 +50,7 @@ STAMP := $(PYTHON) scripts/stamp.py
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset check-uniform-rows \
   uniform-sweep checks-fail bench-quality \
-  check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic \
+  check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic hold-gap input-registers \
   signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report
 
 all: place
@@ -87,7 +87,9 @@ lanes:
 # CELL_LEFS and MACRO_LEFS (the library lists end with the SRAMs)
 STAGE_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(STAGE_SDC_DIR)/flow.sdc FUNC_SDC=$(STAGE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(STAGE_SDC_DIR)/shift.sdc OUT=$(PNR_DIR)
-FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl flow/port_logic.tcl,$(wildcard flow/*.tcl)) tools/router.tcl
+FLOW_SCRIPTS = $(filter-out flow/views.tcl flow/eco.tcl flow/port_logic.tcl flow/hold_ends.tcl flow/input_registers.tcl, \
+  $(wildcard flow/*.tcl)) \
+  tools/router.tcl
 
 # a stage, the stage before it and its threads
 define stage
@@ -317,6 +319,27 @@ port-logic:
 	  || { tail -20 $(PNR_DIR)/port_logic_revised.log; exit 1; }
 	cat $(PNR_DIR)/reports/port_logic_base_budgets.rpt $(PNR_DIR)/reports/port_logic_revised_budgets.rpt
 
+# registers of the input data buses: setup, clock arrival against the mean
+# that the budgets count from, hold and hold cells, from the run's routed
+# database
+input-registers:
+	$(STAGE_ENV) IN=$(PNR_DIR)/final.odb SDC=$(FUNC_SDC) $(call run_stage,input_registers,$(THREADS)) \
+	  > $(PNR_DIR)/input_registers.log 2>&1 || { tail -20 $(PNR_DIR)/input_registers.log; exit 1; }
+	cat $(PNR_DIR)/reports/input_registers.rpt
+
+# hold slack per end at the fast corner, each stage's estimate against the
+# sign-off's, from a run's databases and the sign-off of that run; margins to
+# check as STAGE=PS, for example HOLD_MARGINS=routed=5
+HOLD_STAGES ?= cts groute routed final
+HOLD_MARGINS ?=
+hold-gap:
+	for stage in $(HOLD_STAGES); do \
+	  case $$stage in cts|groute) [ -f $(PNR_DIR)/$$stage.odb ] || continue;; esac; \
+	  $(STAGE_ENV) STAGE=$$stage $(call run_stage,hold_ends,$(THREADS)) > $(PNR_DIR)/hold_ends_$$stage.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/hold_ends_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_gap.py $(PNR_DIR) $(SIGNOFF_DIR)/$(RUN) $(addprefix --margin ,$(HOLD_MARGINS))
+
 # where the cells go: laid-out standard cells by kind, synthesized cells by unit
 cell-report:
 	$(PYTHON) scripts/cell_report.py $(PNR_DIR)/final.def $(PNR_DIR)/reports/final_hold_cells.rpt $(SYNTH_NETLIST) \
@@ -342,6 +365,8 @@ checks-fail:
 	! $(CHECK_ENV) $(PYTHON) scripts/check_reset_xprop.py tests/cases/reset_xprop_bad/chartres_jde.sv
 	! $(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
 	  tests/cases/idle_power_bad/idle_power.rpt
+	$(PYTHON) scripts/check_idle_power.py --reports tests/cases/idle_power_bad/load_power.rpt \
+	  tests/cases/idle_power_bad/idle_power_partial.rpt | grep -q '^idle_power_pct: FAIL, .* add up to'
 	$(CHECK_ENV) $(PYTHON) scripts/check_uniform_rows.py --replace tests/cases/uniform_rows_bad/jde_ctrl.sv \
 	  --build $(BUILD)/checks/uniform_rows_bad | grep -q '^uniform_rows_pct: FAIL lowest'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def \

@@ -6,7 +6,9 @@ working concrete cases through it. A second review of the plan added cases
 R2-1 to R2-5, and the change after the RTL freeze is kept as C-1. Findings
 on the top-level revision's first closure are E-1 to E-4, and E-5 is the
 failure of the first release run. The review of release 1.0 found R4-1 to
-R4-5, which release 1.1 answers. Each finding is
+R4-5, which release 1.1 answers. Release 1.2 answers R5-1 to R5-4: the
+throughput of uniform rows (R5-4) and the review of release 1.1 (R5-1 to
+R5-3). Each finding is
 kept here with the fix that the design carries and the test or run that
 covers it. Test names are runs of the testbench
 (``+test=NAME``).
@@ -268,3 +270,68 @@ covers it. Test names are runs of the testbench
        global routes. Aim: worst slew at SS in sign-off at most 0.304 ns in
        both revisions.
      - sign-off's ``electrical`` on both revisions of release runs 4 and 5
+   * - R5-1
+     - In the revision, hold at FF was +3.0 ps in sign-off where the flow
+       read +7.1 ps, and its repair ran with no hold margin. The base's
+       routed margin of 3 ps was the 95th percentile of the gap over all
+       ends, not the gap at the ends near zero.
+     - moderate
+     - Per end, the flow's hold slack at each stage against sign-off's
+       (``make hold-gap``, scripts/hold_gap.py). Among ends within 10 ps of
+       zero the largest gap of the routed stage is +3.0 ps in the base and
+       +5.0 ps in the revision, both at SRAM write-data inputs, so both
+       routed repairs now use 5 ps (base: flow/route.tcl; revision:
+       flow/eco.tcl, a margin argument of the revision's repair). On release
+       run 5, flow minus margin is +3.3 and +2.1 ps against sign-off's +5.4
+       and +3.0 ps. The earlier stages keep 0 and 2 ps, because the routed
+       repair reads those ends again: the global-route estimate's gap near
+       zero reaches +15.2 ps, and a 15 ps margin there added 372 hold cells
+       for +1.4 ps.
+     - Hold-cell recovery, Margins at the ends near zero; the release 1.2
+       sign-offs
+   * - R5-2
+     - 2,687 of the 3,712 hold cells lie on input-port paths; clocking the
+       data-bit input registers earlier had not been tried.
+     - minor
+     - Measured (``make input-registers``): setup at SS leaves 227 ps or
+       more on every data pin, and the 30 ps window bounds the shift. Only
+       the ``len_in_tdata`` registers are clocked after the mean; about 25 ps
+       of each input bit's hold need is derate on clock paths that the
+       check does not share. A trial step that fed the bus clock gates ahead
+       cut ``len_in_tdata`` from two cells a bit to one, but no run brought
+       the total below 3,712, since the other buses vary by about 300 cells
+       from run to run. The step was not kept.
+     - Hold-cell recovery, Input registers clocked ahead (runs ``inreg`` to
+       ``inreg4``)
+   * - R5-3
+     - The idle share rose from 6.1% to 6.8% and the record gave the 15
+       memory-clock tap buffers as the likely cause without a breakdown.
+     - minor
+     - The idle-power check prints idle and load power by group (clock
+       buffers, clock gates, SRAM clock buffers, SRAM clock taps, registers,
+       hold cells, port buffers, other logic) and fails when the groups do
+       not add up to the total. On release run 5 the taps draw 0.273 mW at
+       idle, more than the whole rise of 0.189 mW, and the hold cells under
+       a microwatt: the cause is confirmed.
+     - Idle power, Breakdown by group, release 1.1; the check's bad cases in
+       ``checks-fail``
+   * - R5-4
+     - Uniform rows of 32 elements or more, which fixed-length features
+       produce, stayed below 90%: in the cycle model at L = M = 48, 56 and
+       112 backward (87.8% the lowest at 8 lanes, 85.0% at 16), and on the
+       RTL of release 1.1 at 12 of 650 jobs at 8 lanes, down to 67.9% at
+       L = M = 32 forward.
+     - moderate
+     - Three RTL changes. The bank skew K is chosen from M, an odd value
+       whose rows meet no bank twice at successive boundaries (``jde_ctrl``,
+       the column units undo it with the same number of select levels, and a
+       reversal stage only at 16 lanes). The readout keeps the lengths that
+       the scatter reads, so a forward job uses the row-bounds memories twice
+       a row, not three times (``jde_readout_lengths``). The gather's row
+       queue holds eight rows, which covers the seven cycles from a bounds
+       read to the beat assembly (``jde_gather``). Every uniform job with
+       rows of 32 elements or more is at 90% or more, in the model and on the
+       RTL at both lane counts: lowest 95.3% at 8 lanes and 90.2% at 16.
+     - ``uniform_rows_pct`` (tb/uniform_rows_tb.sv, in CI and as an extra
+       bench of the sign-off), ``make uniform-sweep``, Throughput, Uniform
+       rows

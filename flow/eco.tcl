@@ -174,15 +174,18 @@ report_modes eco_pin_slew
 # repairs on extracted wires
 # setup only on the paths under the margin, by sizing and buffering, with no
 # cell moved, no logic rebuilt and no register copied; hold only where an end
-# misses, with no padding of ends that meet it. One pass a mode, as in the
-# base run. Each round routes and extracts the changed nets again. The
-# margin covers the gap between this extraction and sign-off's (a first run
-# without one closed at +0.5 ps); no path of the base other than the jagged
-# input's lies under it
+# misses its margin, with no padding of ends that meet it. One pass a mode,
+# as in the base run. Each round routes and extracts the changed nets again.
+# The setup margin covers the gap between this extraction and sign-off's (a
+# first run without one closed at +0.5 ps); no path of the base other than
+# the jagged input's lies under it. The hold margin is the routed stage's of
+# the base run, since the ends that the revision leaves near zero are SRAM
+# write-data inputs too
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  revise_on_routed_wires [setting ECO_SETUP_MARGIN 12] $platform_dir/rcx_patterns.rules
+  revise_on_routed_wires [setting ECO_SETUP_MARGIN 12] [setting ECO_HOLD_MARGIN 5] \
+    $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
 set_dont_use {HB*}

@@ -21,7 +21,9 @@ proc report_timing_at {stage} {
 }
 
 # global placement
-set density [setting PLACE_DENSITY 0.70]
+# density 0.65: at 0.70 the cells of release 1.2 (5% more area in the same
+# outline) left single M4 edges over capacity beside the row-bounds memories
+set density [setting PLACE_DENSITY 0.65]
 global_placement -timing_driven -density $density
 report_timing_at global_place
 write_db $out_dir/global_place.odb

@@ -43,8 +43,10 @@ repair_design -slew_margin [setting SLEW_MARGIN 10]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
-# hold to 2 ps: the global-route estimate lay up to 3.0 ps above the
-# extracted slack at 95% of the pins under 40 ps (mean +0.1 ps)
+# hold to 2 ps only: the repair on extracted wires below takes the margin
+# that bounds the gap to sign-off. This estimate overstated the sign-off's
+# slack at ends near zero by up to 15 ps (SRAM write data), but a margin that
+# large here added a tenth more hold cells for little gain
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin [setting GROUTE_HOLD_MARGIN 2]
 set_dont_use {HB*}
@@ -71,12 +73,12 @@ route_detailed $report_dir/route_drc.rpt [setting ROUTE_TIME_LIMIT 0]
 # repair on extracted wires
 # one pass a mode, because with scan_en free its reg_clk budget meets the
 # bound on crossings into clk and reads as a miss of 2 ns that no mode has.
-# Hold to 3 ps: the flow's routed hold slack and the sign-off's differed by
-# 0.5 ps in release 1.0, and the router's own rounds move slack by a few ps
+# Hold to 5 ps, the largest amount by which this extraction overstated the
+# sign-off's hold slack at an end left within 10 ps of zero (SRAM write data)
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_on_routed_wires [setting ROUTED_HOLD_MARGIN 3] $platform_dir/rcx_patterns.rules
+  repair_on_routed_wires [setting ROUTED_HOLD_MARGIN 5] $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
 set_dont_use {HB*}

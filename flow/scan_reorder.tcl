@@ -163,7 +163,13 @@ for {set index 0} {[set port [$block findBTerm scan_in\[$index\]]] ne "NULL"} {i
     set output_port [lindex $next 1]
     $output_port disconnect
     $output_port connect $port_net
-    set output_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_${index}_buffer]
+    # the old buffer may remain, cut off from the port, so the new one takes a
+    # name of its own
+    set output_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+      scan_out_${index}_port_buffer]
+    if {$output_buffer eq "NULL"} {
+      stage_fail "no new scan-out buffer for chain $index"
+    }
     [$output_buffer findITerm Y] connect $port_net
   } else {
     set output_buffer [lindex $next 1]

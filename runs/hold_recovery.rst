@@ -163,6 +163,102 @@ router's own rounds move slack by a few ps. The difference between the
 flow's final figure and the sign-off's in this release is in the table
 below.
 
+Margins at the ends near zero
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those percentiles describe the bulk of the ends, while a margin has to cover
+the gap at the ends that a repair leaves near zero. ``make hold-gap`` reads a
+run's hold slack at the fast corner, end by end and in both modes, with each
+stage's own estimate (``flow/hold_ends.tcl``), and sets it against the
+sign-off's at FF from the sign-off timer's table of facts
+(``scripts/hold_gap.py``). Ends of the tree and global-route stages count
+only where their driver is the final layout's. On the layouts and sign-offs
+of release run 5, flow minus sign-off (func; shift gives the same figures),
+near zero meaning a sign-off slack under +10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage estimate
+     - Ends
+     - All ends: mean, median, 95th percentile, largest
+     - Ends near zero
+     - Near zero: mean, largest
+   * - base, placement estimate after the tree
+     - 44,740
+     - -0.5, +0.2, +9.7, +56.0 ps
+     - 17
+     - -2.0, +1.7 ps
+   * - base, global routes after their repair
+     - 46,156
+     - -0.2, +0.5, +7.7, +38.4 ps
+     - 17
+     - +4.8, +15.2 ps (bank 6 ``wd_in[62]``)
+   * - base, extracted wires (routed repair and final figure)
+     - 46,156
+     - +0.2, +0.8, +3.3, +10.0 ps
+     - 17
+     - +0.9, +3.0 ps (bank 6 ``wd_in[35]``)
+   * - revision, extracted wires (its repair and final figure)
+     - 46,156
+     - +0.1, +0.8, +3.3, +10.0 ps
+     - 59
+     - +3.1, +5.0 ps (bank 7 ``wd_in[9]``)
+
+The extraction of the routed repair and the final stage's parasitics file
+give the same slack to 0.001 ps. The gap depends on the kind of end: SRAM
+write-data inputs average +2.7 ps (95th percentile +5.2 ps, largest +8.4
+ps), register data inputs +0.0 ps and scan inputs +0.8 ps. In the revision
+41 of the 59 ends near zero are SRAM write-data inputs.
+
+The repair on extracted wires is the last in each revision, so its margin is
+the one that must bound the gap: 5 ps, the largest gap near zero of both
+layouts, taken for the base (``ROUTED_HOLD_MARGIN``, 3 ps before) and for
+the revision (``ECO_HOLD_MARGIN``, no margin before), whose ends near zero
+are of the same kind. The flow's final hold minus 5 ps is +3.3 ps against
+the sign-off's +5.4 ps in the base, and +2.1 ps against +3.0 ps in the
+revision. The earlier stages keep their margins (0 and 2 ps). Their
+estimates overstate the sign-off's slack near zero by up to 1.7 and 15.2 ps,
+but the repair on extracted wires reads those ends again. A 15 ps margin on
+global routes was tried (run ``hold_g15`` and its revision ``hold_g15_eco``,
+below) and bought little.
+
+Stages ``route`` and ``final`` were run again on the tree stage's database
+of release run 5, and the revision on each result, with 4 threads; flow
+figures from the final reports, no sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margins: tree, global routes, extracted wires (revision)
+     - Hold cells (SRAM / scan / data / other)
+     - Setup at SS, hold at FF (flow)
+   * - ``hold``
+     - 0, 2, 5 ps
+     - 3,712 (24 / 776 / 2,342 / 570), final DEF equal to release run 5's
+     - +7.9, +8.3 ps
+   * - ``hold_eco``, on ``hold``
+     - (5 ps)
+     - none added; 11 cells added, 20 resized, 31 moved; final DEF equal to
+       release run 5's
+     - +15.4, +7.1 ps
+   * - ``hold_g15``
+     - 0, 15, 5 ps
+     - 4,084 (43 / 956 / 2,553 / 532)
+     - +7.8, +9.7 ps
+   * - ``hold_g15_eco``, on ``hold_g15``
+     - (5 ps)
+     - none added; 13 cells added, 20 resized, 29 moved
+     - +14.2, +8.4 ps
+
+No end of either release layout lies under 5 ps in the repair's own
+estimate, so the new margins leave both layouts as they were. The
+measurement is repeated on each new layout, after its sign-off, with
+``make hold-gap RUN=... HOLD_MARGINS="routed=5 final=5"``, which fails where
+the largest gap near zero exceeds a margin or the flow's final hold minus
+the margin exceeds the sign-off's.
+
 What limits the rest
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -174,9 +270,158 @@ clock arrival at the registers, and the port registers along the edges are
 clocked after that mean (within the sign-off's window of 30 ps), so each
 such input needs about 8 ps of uncertainty, its register's hold time and
 that lateness in delay cells: 1.8 to 2.4 cells an input bit. Clocking the
-input registers earlier would cost the setup of the inputs that meet logic
-(``jag_in_tvalid`` through 13 cells) and was not tried. The other 1,025 lie
-inside the block.
+registers behind ``jag_in_tvalid``'s logic (13 cells) earlier would cost its
+setup; the registers of the data bits, which take a port bit through
+buffers alone, were measured and clocked earlier (below). The other 1,025
+lie inside the block.
+
+Input registers clocked ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make input-registers`` reads a run's routed database with its extracted
+parasitics in ``func`` mode and lists, for each input data bus and clock
+gate, the worst setup slack at SS into the registers' data pins and into
+the gate's enable, their clock arrival (midway between early and late)
+less the mean arrival that the budgets count from, the worst hold slack at
+FF, that slack less the delay of the hold cells on the path (worst and
+median) and the worst hold slack at FF of the paths from the registers to
+any other register. On run ``main`` of release 1.1 (mean 275.1 ps at SS,
+174.6 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, gate
+     - Hold cells
+     - Setup at SS, data / enable (ps)
+     - Arrival less the mean, SS / FF (ps)
+     - Hold at FF; less the hold cells, worst, median (ps)
+     - Hold at FF, paths out (ps)
+   * - ``jag_in_tdata``, ``u_scatter.g_input[0]``, ``[1]`` (512 each)
+     - 1,233
+     - +227.0 / +451.5
+     - -6.7 to +1.2 / -1.2 to +7.0
+     - +12.9; -46.0, -22.7 and -23.0
+     - +15.3
+   * - ``grad_in_tdata``, ``u_grad_write.g_entry[0]``, ``[1]`` (512 each)
+     - 912
+     - +227.6 / +65.3
+     - -17.0 to -5.3 / -10.4 to -1.9
+     - +17.0; -33.7, -14.3 and -14.8
+     - +15.2
+   * - ``len_in_tdata``, ``u_offset`` (256)
+     - 529
+     - +242.8 / +561.0
+     - +22.6 to +25.4 / +13.8 to +17.2
+     - +15.9; -47.8, -44.1
+     - +32.8
+
+Only the ``len_in_tdata`` registers are clocked after the mean; those of
+``jag_in_tdata`` lie about it and those of ``grad_in_tdata`` before it. What
+an input bit needs comes mostly from the derates: the budgets count from the
+register nearest the mean (``u_gather.u_build.g_out_group[2].skid_word[53]``),
+whose early arrival the hold check takes (161.8 ps at FF, 12.8 ps before the
+mean), against the late arrival of the data register, with no credit for the
+clock path that the two share. A register at the mean thus needs 8 ps of
+uncertainty, about 3 ps of hold time and about 25 ps of derate, of which its
+port buffer and wire pay about 23 ps. The paths out of the registers end
+mostly at scan inputs of the same bus's registers.
+
+Setup leaves room everywhere but on the gradient enables (+65 ps from
+``grad_in_tvalid``); the window of 30 ps at SS bounds the rest: about 23 ps
+for ``jag_in_tdata``, 13 for ``grad_in_tdata`` and 52 for ``len_in_tdata``.
+Taking one cell off most ``jag_in_tdata`` bits would need 23 ps at FF (the
+median), more than the window leaves. A trial step in the clock-tree stage fed
+the clock gate of a listed bus, like an SRAM, from the tree net whose measured
+arrival brought the earliest register nearest 26 ps ahead of the mean at both
+corners (the window of 30 ps less 4 ps), through one ``BUFx6f`` at the gate or
+at the net's nearest pin, and not where the gate's enable would keep less than
+10 ps of setup at SS.
+
+The runs took the stages ``cts``, ``route`` and ``final`` of the working tree
+on release 1.1's placed database, with 4 threads; the unchanged flow so run
+gave run ``main``'s final DEF byte for byte. Hold cells are by bus, walked
+back from each hold cell to its input port, then the flow's report by class
+(SRAM / scan / data / other); arrival is of the 3,504 registers next to a
+port, less the mean, at SS, in the flow's timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage, ``jag`` / ``grad`` / ``len``
+     - Final, ``jag`` / ``grad`` / ``len``
+     - Final, all
+     - Setup at SS, hold at FF (flow)
+     - Port registers at SS
+   * - ``main`` (release 1.1)
+     -
+     - 598 / 666 / 512
+     - 1,233 / 912 / 529
+     - 3,712 (24 / 776 / 2,342 / 570)
+     - +7.9, +8.3 ps
+     - -17.0 to +25.4 ps
+   * - ``inreg``
+     - all three buses, after the SRAM taps; both ``jag`` gates from
+       ``clknet_2_0__f__022980_`` (buffered taps, 63 um), ``len`` from
+       ``clknet_3_0__f_clk`` (48 um); the ``grad`` enables read -50 and
+       -153 ps there, before the setup repair, and found no room
+     - 531 / 626 / 256
+     - 1,206 / 1,111 / 262
+     - 3,689 (32 / 747 / 2,027 / 883)
+     - +30.3, +7.9 ps
+     - -20.3 to +23.2 ps
+   * - ``inreg2``
+     - as ``inreg``, after the setup repair, 20 tries; ``grad`` entry 0 from
+       ``clknet_2_2__f__022980_`` (enable +17 ps there), entry 1 no room
+       (+9 ps)
+     - 555 / 741 / 256
+     - 1,216 / 1,304 / 258
+     - 4,128 (109 / 878 / 2,526 / 615)
+     - +7.4, +8.3 ps
+     - -22.2 to +22.7 ps
+   * - ``inreg3``
+     - ``len_in_tdata`` alone, after the setup repair
+     - 593 / 660 / 256
+     - stopped: the repaired global route left one gcell edge over
+       capacity (119.7, 173.9 um, signal nets)
+     -
+     -
+     -
+   * - ``inreg4``
+     - ``len_in_tdata`` alone, after the SRAM taps
+     - 567 / 617 / 256
+     - 1,527 / 1,295 / 352
+     - 4,165 (47 / 761 / 2,543 / 814)
+     - +7.4, +6.5 ps
+     - -21.1 to +23.8 ps
+
+The ``len_in_tdata`` registers came 43 to 45 ps earlier at SS and 29 to 30
+ps at FF (-21.1 to -17.7 and -15.6 to -11.6 ps from the mean in ``inreg4``),
+the median of their hold slack less the hold cells rose from -44.1 to -8.1
+to -6.0 ps, and each bit kept one cell instead of two: 256 at the tree stage
+and 258 to 352 at the end. The ``jag_in_tdata`` registers gained 6 to 9 ps,
+which left 92 to 95% of their paths short and took off 27 and 17 cells. No run's total came below
+the spread of the other buses, though: with their clocks untouched and the
+same need (median -21.7 against -22.7 ps), ``jag_in_tdata`` ended with 1,527
+cells in ``inreg4`` against 1,233 in ``main``, and ``grad_in_tdata`` with 912
+to 1,304 over the five runs. The tree stage's repair moved them by at most 75
+cells against ``main``; the repair on global routes adds most of the difference (1,672
+cells in ``main``, 2,421 in ``inreg4``). Setup at SS in ``inreg`` rose to
++30.3 ps only because its repairs left ``jag_in_tvalid`` without the delay
+cell that run ``main`` has there. The flow has no check of the port window;
+the flow's timer keeps every port register within 25.4 ps of the mean in
+all runs, and sign-off's port skew (35.9 ps in release 1.1, at most 46.9 ps,
+5% of the period) was not run on them.
+
+The step was not kept, because no run took the total below release 1.1's
+3,712: the one bus it helps (``len_in_tdata``, one cell a bit less) is
+smaller than the run-to-run spread of the others, which comes from the repair
+on global routes. Release 1.2 clocks the input registers as release 1.1 did.
+The larger lever is the derate of about 25 ps on the clock paths that an input
+check does not share, which the window of 30 ps cannot pay. ``make
+input-registers`` stays, to repeat the measurement on each layout.
 
 Both revisions before and after
 -------------------------------

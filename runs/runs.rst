@@ -308,3 +308,44 @@ routing.
      - 0 router violations
      - 27,546
      - Release runs
+   * - ``inreg``
+     - 033c43e with a trial step, not kept (input-bus clock gates fed
+       ahead, all three buses)
+     - final
+     - +30.3 final
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 router violations
+     - 27,521
+     - Hold-cell recovery
+   * - ``inreg2``
+     - as ``inreg``, the gates fed after the setup repair
+     - final
+     - +7.4 final
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0 router violations
+     - 27,560
+     - Hold-cell recovery
+   * - ``inreg3``
+     - as ``inreg2``, ``len_in_tdata`` alone
+     - global route, stopped
+     -
+     -
+     -
+     - 1 gcell edge
+     -
+     - 27,374 at the tree stage
+     - Hold-cell recovery
+   * - ``inreg4``
+     - as ``inreg``, ``len_in_tdata`` alone
+     - final
+     - +7.4 final
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 router violations
+     - 27,579
+     - Hold-cell recovery

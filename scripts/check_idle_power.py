@@ -20,11 +20,29 @@ CUTTER = os.path.join(HERE, "vcd_window.c")
 PHYSICAL_ONLY = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_\w+ \w+ \(\);$")
 FIGURE_LINE = re.compile(r"FIGURE (\w+)_(start|end)_ns (\S+)$")
 NUMBER = r"(-?\d+(?:\.\d+)?(?:e[-+]?\d+)?)"
-TOTAL_LINE = re.compile(r"^Total\s+%s\s+%s\s+%s\s+%s\s+\S+%%$" % ((NUMBER,) * 4))
+SUMMARY_ROWS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+SUMMARY_LINE = re.compile(r"^(%s|Total)\s+%s\s+%s\s+%s\s+%s\s+\S+%%$" % (("|".join(SUMMARY_ROWS),) + (NUMBER,) * 4))
 INSTANCE_LINE = re.compile(r"^%s\s+%s\s+%s\s+%s\s+(\S+)$" % ((NUMBER,) * 4))
 MEMORIES_LINE = re.compile(r"^memories (\d+)$")
 ANNOTATION_LINE = re.compile(r"^vcd\s+(\d+)$")
 UNANNOTATED_LINE = re.compile(r"^unannotated\s+(\d+)$")
+MASTER_LINE = re.compile(r"^master (\S+) (\d+)$")
+ROUNDING_W = 0.5e-6
+
+# groups of the breakdown, first match wins
+# The flow names its own cells: clkbuf_* the tree and the memories' clock
+# buffers (the tree has no inverters), hold* the hold repair's cells, input*
+# and output* the port buffers, some of which that repair resized to delay cells
+GROUPS = (
+    ("clock buffers", "name", re.compile(r"^clkbuf_(?!memory_)")),
+    ("clock gates", "master", re.compile(r"^ICG")),
+    ("memory clock buffers", "name", re.compile(r"^clkbuf_memory_\d+$")),
+    ("memory clock taps", "name", re.compile(r"^clkbuf_memory_\d+_tap$")),
+    ("registers", "master", re.compile(r"^(SDF|DFF)")),
+    ("hold cells", "name", re.compile(r"^hold\d+$")),
+    ("port buffers", "name", re.compile(r"^(input|output)\d+$")),
+    ("other logic", "name", re.compile(r"")),
+)
 
 
 def platform_files(platform):
@@ -167,23 +185,46 @@ def window_power(arguments, name, netlist, spef, vcd):
     return report
 
 
+def group_of(master, name):
+    for group, key, pattern in GROUPS:
+        if pattern.search(master if key == "master" else name):
+            return group
+
+
 def standard_cell_power(report):
-    """Total power minus the memories' power in W."""
-    total = None
+    """Total power minus the memories' power in W, the cells and W of each group, and the
+    gap in W between the report's total and the sum of its own rows."""
+    rows = {}
     memories = None
     memory_power = []
+    masters = {}
+    groups = {group: [0, 0.0] for group, _, _ in GROUPS}
     annotated = unannotated = None
+    master = None
     with open(report) as handle:
         for line in handle:
             line = line.strip()
+            match = MASTER_LINE.match(line)
+            if match:
+                master = match.group(1)
+                masters[master] = [int(match.group(2)), 0]
+                continue
+            if master is not None:
+                match = INSTANCE_LINE.match(line)
+                if match:
+                    group = groups[group_of(master, match.group(5))]
+                    group[0] += 1
+                    group[1] += float(match.group(4))
+                    masters[master][1] += 1
+                continue
             if memories is not None:
                 match = INSTANCE_LINE.match(line)
                 if match:
                     memory_power.append(float(match.group(4)))
                 continue
-            match = TOTAL_LINE.match(line)
+            match = SUMMARY_LINE.match(line)
             if match:
-                total = float(match.group(4))
+                rows[match.group(1)] = float(match.group(5))
             match = MEMORIES_LINE.match(line)
             if match:
                 memories = int(match.group(1))
@@ -197,14 +238,43 @@ def standard_cell_power(report):
         raise Failure("no activity annotation summary in %s" % report)
     if annotated <= unannotated:
         raise Failure("%d of %d pins have no activity in %s" % (unannotated, annotated + unannotated, report))
-    if total is None:
+    if "Total" not in rows:
         raise Failure("no total power in %s" % report)
+    if any(row not in rows for row in SUMMARY_ROWS):
+        raise Failure("no power by kind of cell in %s" % report)
+    total = rows["Total"]
     if not memories or len(memory_power) != memories:
         raise Failure("%s lists %d of %s memories" % (report, len(memory_power), memories))
     power = total - sum(memory_power)
     if not power > 0:
         raise Failure("no standard-cell power in %s" % report)
-    return power
+    if not masters:
+        raise Failure("no power by cell in %s" % report)
+    for name, (expected, found) in sorted(masters.items()):
+        if found != expected:
+            raise Failure("%s lists %d of %d cells %s" % (report, found, expected, name))
+    return power, groups, abs(total - sum(rows[row] for row in SUMMARY_ROWS))
+
+
+def breakdown(power, groups, gaps):
+    """Table of the groups' power in both windows, failing unless they add up to the totals."""
+    lines = ["%-22s %8s %10s %10s" % ("group", "cells", "idle mW", "load mW")]
+    for group, _, _ in GROUPS:
+        if groups["idle"][group][0] != groups["load"][group][0]:
+            raise Failure("the windows' reports differ in their %s" % group)
+        lines.append("%-22s %8d %10.3f %10.3f" % (group, groups["idle"][group][0],
+                                                   groups["idle"][group][1] * 1e3, groups["load"][group][1] * 1e3))
+    sums = {name: sum(watts for _, watts in groups[name].values()) for name in WINDOWS}
+    lines.append("%-22s %8d %10.3f %10.3f" % ("sum", sum(count for count, _ in groups["idle"].values()),
+                                               sums["idle"] * 1e3, sums["load"] * 1e3))
+    # The groups may miss the total by the report's own gap as well as by its
+    # rounding: the power tool sums its total in single precision, about a
+    # microwatt short of the sum of its rows on this design.
+    for name in WINDOWS:
+        if abs(sums[name] - power[name]) > gaps[name] + ROUNDING_W:
+            raise Failure("the groups of the %s window add up to %.3f mW, not %.3f mW"
+                          % (name, sums[name] * 1e3, power[name] * 1e3))
+    return "\n".join(lines) + "\n"
 
 
 def main():
@@ -251,11 +321,20 @@ def main():
                 jobs = {name: pool.submit(window_power, arguments, name, netlist, spef, vcds[name])
                         for name in WINDOWS}
                 reports = {name: job.result() for name, job in jobs.items()}
-        power = {name: standard_cell_power(report) for name, report in reports.items()}
+        power = {}
+        groups = {}
+        gaps = {}
+        for name, report in reports.items():
+            power[name], groups[name], gaps[name] = standard_cell_power(report)
+        table = breakdown(power, groups, gaps)
+        os.makedirs(arguments.build, exist_ok=True)
+        with open(os.path.join(arguments.build, "power_groups.txt"), "w") as handle:
+            handle.write(table)
     except (Failure, OSError, ValueError) as error:
         print("idle_power_pct: FAIL, %s" % error)
         return 1
 
+    print(table, end="")
     share = 100.0 * power["idle"] / power["load"]
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     print("idle_power_pct: %s, %.1f%% (idle %.3f mW, load %.3f mW), limit %g%%"

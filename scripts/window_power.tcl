@@ -25,3 +25,17 @@ report_power -digits 6
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 puts "memories [llength $memories]"
 report_power -digits 6 -instances $memories
+
+# standard cells by master
+# masters without a liberty view (fillers, taps) draw nothing and are left out
+set masters [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name !~ fakeram*"] {
+  dict lappend masters [get_property $cell ref_name] $cell
+}
+dict for {master cells} $masters {
+  if {[get_lib_cells -quiet */$master] eq ""} {
+    continue
+  }
+  puts "master $master [llength $cells]"
+  report_power -digits 6 -instances $cells
+}

@@ -1,0 +1,130 @@
+Uniform rows (release 1.2)
+==========================
+
+Release 1.1 met the throughput target on the workload (random lengths) but not
+on every job of uniform rows, which fixed-length features produce. This record
+follows the change from the cycle model to the RTL and the layouts of both
+revisions. The outline, pins, floorplan, power grid, clock plan, limits,
+uncertainties, OCV and port budgets are those of release 1.1.
+
+Cycle model
+-----------
+
+The sweep (Throughput, Uniform rows) takes every uniform job with rows of 32
+elements or more: L from 32 to 128 in the steps of the lane count, M from L to
+128, both directions, 512 samples. With K = 9 for every M, 3 of the 650 jobs
+at 8 lanes and 15 of the 2,450 at 16 lanes stayed under 90%, all with L = M.
+Rows of length M then start K - ceil(M/4) banks after the end of the row
+before, the same offset at every boundary, so the banks that collide at one
+boundary collide at all of them.
+
+Three attempts, in the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - 8 lanes: below 90%, lowest
+     - 16 lanes: below 90%, lowest
+     - Kept
+   * - K = 9 (release 1.1)
+     - 3, 87.8
+     - 15, 85.0
+     -
+   * - K from M among 1, 5, 9 and 13 (no reversal in the column units)
+     - 0, 91.1
+     - 2, 89.0 (L = M = 42 and 58 backward)
+     - at 8 lanes
+   * - the same with a rotation of 0 to 15 banks for each tile on top
+     - not run
+     - no gain at M = 42 (89.0 at best)
+     - no
+   * - K from M among all odd values, the reversal at M = 2 mod 4 only
+     - 0, 91.1
+     - 0, 90.2
+     - yes
+
+The last one is what the RTL carries: at 8 lanes, where M is a multiple of
+four, it picks the same K as the second. With the gather's row queue of eight
+(below) the model's lowest figure at 8 lanes rose from 91.1 to 95.3%.
+
+RTL
+---
+
+A new testbench, ``tb/uniform_rows_tb.sv``, runs such jobs at full size on the
+RTL and checks every output beat against the reference package. On the RTL of
+release 1.1 it found two limits that the model did not have, because the model
+takes the bounds as read in time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job (L = M)
+     - Model, K = 9
+     - RTL, release 1.1
+     - Limit
+   * - 32 forward
+     - 99.8
+     - 67.9
+     - row-bounds memories
+   * - 40 forward
+     - 91.2
+     - 84.3
+     - row-bounds memories
+   * - 32 backward
+     - 91.1
+     - 71.5
+     - gather row queue
+   * - 40 backward
+     - 94.1
+     - 89.3
+     - gather row queue
+   * - 48 backward
+     - 87.8
+     - 87.9
+     - mapping
+
+A counter on the bounds memories in a copy of the RTL showed 512 writes, 512
+row reads and 512 column reads in the 912 cycles of the L = M = 32 forward
+job: three accesses a row on two single-port memories, at most two thirds of a
+row a cycle. The backward job used the memories at 59% only; its rate was five
+rows in seven cycles at L = 32, 36, 40 and 44 alike, the round trip of a
+bounds read through the gather's four-row queue and next-row register. With a
+queue of eight rows the backward figure at L = M = 32 went to 97.5%. With the
+readout keeping the lengths that the scatter reads, the forward one went to
+99.6%.
+
+.. list-table:: The sweep on the RTL (``make uniform-sweep``)
+   :header-rows: 1
+
+   * - Lanes
+     - Release 1.1: below 90%, lowest
+     - Release 1.2: below 90%, lowest
+   * - 8
+     - 12 of 650, 67.9 (L = M = 32 forward)
+     - 0 of 650, 95.3 (L = M = 76 backward)
+   * - 16
+     - 39 of 2,450, 67.9 (L = M = 32 forward)
+     - 0 of 2,450, 90.2 (L = M = 34 backward)
+
+The locked testbench passes unchanged at 8 lanes and, from a copy of the top
+with ``XBAR_LANES`` = 16, at 16 lanes, where random jobs at M of 42, 58, 74,
+78, 90, 106 and 122 take every K of 3 mod 4 through the reversal. Mutants and
+coverage pass; the uniform-row bench, an extra bench of the sign-off, catches
+a stuck bit of the registered K that the main bench let survive. Synthesis
+gives 84,701 cells, 5,165 more than release 1.1: 920 more registers (the
+readout's store of 8 tiles of 16 lengths of 7 bits, four more queued rows)
+with their selects.
+
+Layout
+------
+
+With the floorplan of release 1.1 and the placement density of 0.70, global
+routing left 3 gcell edges over capacity by one track each (M4, horizontal,
+beside the row-bounds memories, where M1 to M4 are blocked), and the route
+stage stopped. Placement with ``-routability_driven`` gave the same three
+edges. At a density of 0.65 the cells spread and global routing ended with
+none; detailed routing left no violation. The clock-tree stage of that run
+stopped in the scan reorder: a chain's scan-out buffer was no longer between
+the last flop and the port, and its replacement took the old buffer's name,
+which still existed. The replacement now takes a name of its own.
