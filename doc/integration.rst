@@ -59,13 +59,13 @@ The data bits of each stream go straight to a register, through buffers and
 delay cells only, and every output but ``grad_out_tvalid`` comes from a
 register through buffers or an inverter, so the top level owns the rest of
 each budget. The ports below meet logic before their nearest register
-(``make port-logic``, on the routed databases of release 1.1, release run 4:
-run ``main``, the base layout, and run ``eco``, the revision, of commit
-bd7cdc2). Depth counts the cells on the worst path other than buffers,
-inverters, delay cells and registers. Slack is the flow's timer at SS in
-functional mode, on each layout's extracted parasitics. Release 1.0's layout
-read +3.2, -90.6 and +13.8 ps at ``jag_in_tvalid`` in the three columns, and
-sign-off's slack check read it 2 to 3 ps above this timer.
+(``make port-logic``, on the routed databases of release 1.2 as its record
+run builds them: run ``main``, the base layout, and run ``eco``, the
+revision, of commit e56ef83). Depth counts the cells on the worst path other
+than buffers, inverters, delay cells and registers. Slack is the flow's timer
+at SS in functional mode, on each layout's extracted parasitics. Release
+1.1's layout read +6.4, -87.4 and +14.6 ps at ``jag_in_tvalid`` in the three
+columns, and sign-off's slack check reads a few ps above this timer.
 
 .. list-table::
    :header-rows: 1
@@ -78,62 +78,62 @@ sign-off's slack check read it 2 to 3 ps above this timer.
      - Revised layout, revised budgets
    * - ``jag_in_tvalid``
      - 1
-     - 13
-     - +6.4
-     - -87.4
-     - +14.6
+     - 12
+     - +19.6
+     - -74.2
+     - +18.5
    * - ``jag_in_tlast``
      - 1
-     - 3
-     - +146.0
-     - +52.2
-     - +52.9
+     - 2
+     - +171.0
+     - +77.2
+     - +76.1
    * - ``grad_in_tvalid``
      - 1
      - 4
-     - +35.7
-     - +35.7
-     - +21.5
+     - +44.6
+     - +44.6
+     - +39.2
    * - ``grad_in_tlast``
      - 1
-     - 2
-     - +84.0
-     - +84.0
-     - +69.7
+     - 3
+     - +47.1
+     - +47.1
+     - +49.5
    * - ``tile_out_tready``
      - 1
      - 4
-     - +117.0
-     - +117.0
-     - +117.7
+     - +57.1
+     - +57.1
+     - +56.0
    * - ``grad_out_tready``
      - 1
      - 2
-     - +110.0
-     - +110.0
-     - +110.6
+     - +127.3
+     - +127.3
+     - +126.6
    * - ``reg_addr``
      - 16 of 16
      - 1
-     - +2215.2
-     - +2215.2
-     - +2215.2
+     - +2205.5
+     - +2205.5
+     - +2205.5
    * - ``reg_wdata``
      - 19 of 32
      - 1
-     - +2209.0
-     - +2209.0
-     - +2209.0
+     - +2212.7
+     - +2212.7
+     - +2212.7
    * - ``reg_req``, ``reg_we``
      - 1 each
      - 1
-     - +2223.8, +2218.2
+     - +2233.9, +2226.7
      - the same
      - the same
 
 In release 1.0's layout ``grad_out_tvalid`` also met one gate on its way out
-(+121.9 ps); in release 1.1's the repairs leave buffers and inverters only
-there (+169.0 ps on the base, +166.8 ps on the revision).
+(+121.9 ps); since release 1.1 the repairs leave buffers and inverters only
+there (+189.5 ps on the base of release 1.2, +197.1 ps on the revision).
 
 ``tile_out_tready`` and ``grad_out_tready`` drive the clock-gate enables of
 their output registers through a short buffer tree, since an AXI4-Stream
@@ -141,8 +141,8 @@ master must know at each edge whether its beat was taken. ``jag_in_tvalid``
 reaches the scatter's 12-bit beat count through a carry chain; it is the
 block's worst setup path at the base budgets. The ``reg_`` inputs meet the
 enable multiplexer of the register that takes them, and have most of their
-4 ns. The lengths (``len_in_``) go straight to registers and keep 148 ps at
-the revised 50% (171 ps in release 1.0). ``scan_en`` is held low in this mode and not timed here.
+4 ns. The lengths (``len_in_``) go straight to registers and keep 99 ps at
+the revised 50% (148 ps in release 1.1). ``scan_en`` is held low in this mode and not timed here.
 
 The outside share of the period is:
 

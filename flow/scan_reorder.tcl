@@ -8,7 +8,8 @@
 # other, the leaves follow each other by distance, a leaf next to its
 # sibling (same parent buffer) first, and a synchroniser's first stage stays
 # right ahead of its second. The chain's first flop stays first, and its
-# scan-out buffer moves beside its new last flop.
+# scan-out buffer moves beside its new last flop, or a new one is placed
+# there when the repairs have hung functional loads on the old one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -46,6 +47,38 @@ proc scan_next {net index passed_name} {
     }
   }
   return {}
+}
+
+# the load of a net through which a port is reached, directly or through
+# buffers and inverters alone, and the count of the net's other loads
+proc port_branch {net port} {
+  set branch ""
+  set others 0
+  foreach bterm [$net getBTerms] {
+    if {$bterm eq $port} {
+      set branch $bterm
+    } else {
+      incr others
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$branch eq "" && [pass_through $inst] ne ""} {
+      set output [[output_of $inst] getNet]
+      if {$output ne "NULL"} {
+        lassign [port_branch $output $port] reached beyond
+        if {$reached ne "" && $beyond == 0} {
+          set branch $iterm
+          continue
+        }
+      }
+    }
+    incr others
+  }
+  return [list $branch $others]
 }
 
 proc leaf_of {inst} {
@@ -157,12 +190,28 @@ for {set index 0} {[set port [$block findBTerm scan_in\[$index\]]] ne "NULL"} {i
   if {[lindex $next 0] ni {end port}} {
     stage_fail "chain $index ends after [llength $chain] flops without its scan-out buffer or port"
   }
-  if {[lindex $next 0] eq "port"} {
-    # the repairs removed the scan-out buffer: a new one drives the port
+  set output_port [$block findBTerm scan_out\[$index\]]
+  if {[lindex $next 0] eq "end"} {
+    set output_buffer [lindex $next 1]
+  }
+  # a new scan-out buffer drives the port when the repairs removed the old
+  # one, or when they hung functional loads behind it: moving that buffer to
+  # the new last flop would move those loads too
+  set shared 0
+  if {[lindex $next 0] eq "end"} {
+    set output_net [[output_of $output_buffer] getNet]
+    lassign [port_branch $output_net $output_port] branch others
+    if {$branch eq ""} {
+      stage_fail "the scan-out buffer of chain $index does not reach its port"
+    }
+    set shared [expr {$others > 0}]
+  } else {
+    set branch $output_port
+  }
+  if {[lindex $next 0] eq "port" || $shared} {
     set port_net [odb::dbNet_create $block scan_chain_${index}_port]
-    set output_port [lindex $next 1]
-    $output_port disconnect
-    $output_port connect $port_net
+    $branch disconnect
+    $branch connect $port_net
     # the old buffer may remain, cut off from the port, so the new one takes a
     # name of its own
     set output_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
@@ -171,8 +220,6 @@ for {set index 0} {[set port [$block findBTerm scan_in\[$index\]]] ne "NULL"} {i
       stage_fail "no new scan-out buffer for chain $index"
     }
     [$output_buffer findITerm Y] connect $port_net
-  } else {
-    set output_buffer [lindex $next 1]
   }
 
   # groups of units by leaf, the first unit's leaf

@@ -349,3 +349,33 @@ routing.
      - 0 router violations
      - 27,579
      - Hold-cell recovery
+   * - ``main`` (density 0.70)
+     - 21bf0b8 with the flow of e56ef83 at a placement density of 0.70
+     - global route, stopped
+     -
+     -
+     -
+     - 3 gcell edges
+     -
+     - 27,574 at placement
+     - Uniform rows
+   * - ``rd``
+     - as ``main`` (density 0.70), routability-driven placement
+     - global route, stopped
+     -
+     -
+     -
+     - 3 gcell edges (the same three)
+     -
+     - 27,574 at placement
+     - Uniform rows
+   * - ``d65``
+     - as ``main`` (density 0.70), density 0.65, 4 threads
+     - routing
+     - +14.3 on global routes
+     - 0
+     - +8.3 at FF on global routes
+     - 0
+     - 0 router violations
+     - 28,340
+     - Uniform rows

@@ -128,3 +128,17 @@ none; detailed routing left no violation. The clock-tree stage of that run
 stopped in the scan reorder: a chain's scan-out buffer was no longer between
 the last flop and the port, and its replacement took the old buffer's name,
 which still existed. The replacement now takes a name of its own.
+
+The first record run of release 1.2 (commit e56ef83) was stopped after its
+layouts: the idle-power check's workload simulation of the revision's final
+netlist failed with 2,097 errors, one element a beat in bits 48 to 51 of bank
+7's words. Bank 7's ``wd_in[51]`` was driven by bank 6's capture register
+``captured[11]``. After placement, the repair had hung the functional load of
+``port_write_data[499]`` (the last flop of chain 15) behind that chain's
+scan-out buffer, and the scan reorder then moved the buffer's input to the
+chain's new last flop, taking the functional load with it. The placed netlist,
+which CI proves equal to the RTL, was still right; the final one was not.
+The reorder now leaves such a buffer in place and gives the port a new one
+(chains 9, 10, 12 and 15 of this layout); a port buffer that the flow keeps
+between the scan-out buffer and the port is not a functional load and moves
+with the port.
