@@ -12,6 +12,16 @@ proc global_route_overflow {log} {
   return 0
 }
 
+# edges over capacity with no track left: an excess over the adjusted
+# capacity alone is reported as having free tracks
+proc global_route_short_edges {log} {
+  set overflow [global_route_overflow $log]
+  if {$overflow > 0 && [regexp {GRT-9010\] [0-9]+ gcell edges exceed[^\n]*all have free tracks} $log]} {
+    return 0
+  }
+  return $overflow
+}
+
 # the clock tree, with the skew at the sinks bounded
 proc build_clock_tree {max_skew} {
   clock_tree_synthesis -max_skew $max_skew
