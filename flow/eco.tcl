@@ -107,10 +107,14 @@ puts [format "grad_in pins: %d from %.3f to %.3f um, %.3f um apart" \
 # route the moved pins' nets alone
 # every other net keeps its wires and, for the timer, its extracted
 # parasitics; the new wires are extracted before anything is repaired
+# on the base of release 1.2 this route left one M2 edge over the adjusted
+# capacity, with free tracks, which the detailed route took without a
+# violation. An edge with no free track stops the run; the rest is judged by
+# the router's violations after fill, which must be none
 tee -variable ::groute_log {global_route -end_incremental}
-set overflow [global_route_overflow $::groute_log]
+set overflow [global_route_short_edges $::groute_log]
 if {$overflow > 0} {
-  stage_fail "the revised global route leaves $overflow gcell edges over capacity"
+  stage_fail "the revised global route leaves $overflow gcell edges with no free track"
 }
 route_detailed $report_dir/eco_pins_drc.rpt
 extract_for_timing $platform_dir/rcx_patterns.rules
@@ -163,9 +167,9 @@ dict for {name loads} [pin_net_loads $block] {
 }
 puts "grad_in nets buffered for slew: $pin_buffered"
 tee -variable ::groute_log {global_route -end_incremental}
-set overflow [global_route_overflow $::groute_log]
+set overflow [global_route_short_edges $::groute_log]
 if {$overflow > 0} {
-  stage_fail "the global route after the pins' slew repair leaves $overflow gcell edges over capacity"
+  stage_fail "the global route after the pins' slew repair leaves $overflow gcell edges with no free track"
 }
 route_detailed $report_dir/eco_pin_slew_drc.rpt
 extract_for_timing $platform_dir/rcx_patterns.rules
@@ -242,9 +246,9 @@ dict for {name loads} [net_loads $block $changed] {
 }
 puts "nets with changed wiring: [llength $changed], of which buffered or resized for slew: $rebuffered"
 tee -variable ::groute_log {global_route -end_incremental}
-set overflow [global_route_overflow $::groute_log]
+set overflow [global_route_short_edges $::groute_log]
 if {$overflow > 0} {
-  stage_fail "the global route after the slew repair leaves $overflow gcell edges over capacity"
+  stage_fail "the global route after the slew repair leaves $overflow gcell edges with no free track"
 }
 route_detailed $report_dir/eco_slew_drc.rpt
 extract_for_timing $platform_dir/rcx_patterns.rules
@@ -307,6 +311,9 @@ set handle [open $report_dir/eco_drc_final.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "router violations after fill: $drc_count"
+if {$drc_count > 0} {
+  stage_fail "$drc_count router violations after fill, see $report_dir/eco_drc_final.rpt"
+}
 
 check_macros
 check_supplies eco

@@ -142,3 +142,12 @@ The reorder now leaves such a buffer in place and gives the port a new one
 (chains 9, 10, 12 and 15 of this layout); a port buffer that the flow keeps
 between the scan-out buffer and the port is not a functional load and moves
 with the port.
+
+On the rebuilt base the revision's first incremental global route, of the
+515 moved ``grad_in`` nets, left one M2 edge over the adjusted capacity (at
+189.8, 198.4 um), which the router reports as having free tracks, and the
+revision stopped there. Run to the end, the detailed route left no violation
+and the revision changed 0.02% of the cells. The revision's incremental
+routes now stop only on an edge with no free track, and the revision stops
+on any router violation after fill, which it did not check before.
+
