@@ -359,7 +359,8 @@ Floorplan
 ---------
 
 The outline is a rectangle whose north-south height is 1.4 times its width,
-sized for 46% utilization of cells and macros at the floorplan. The banks
+sized at RTL freeze for 46% utilization of cells and macros at the floorplan,
+and fixed since. The RTL of release 1.2 fills it to 47.3%. The banks
 stand in two rows of eight along the north and south edges, where there are
 few pins. Each row is four mirrored pairs whose pin edges face a shared
 channel of 6 to 10 um, so each channel serves two banks and opens toward the
@@ -467,6 +468,12 @@ and 1.4:1 the core is 201.312 x 282.690 um and the die, with a margin of 1.08
 um, 203.472 x 284.850 um (one site wider than at 5589b9c). This is 59% above
 the estimate of about 50,000 cells; the records
 Lane count and Queue structure (runs/) give why.
+
+Release 1.2 changed the RTL for uniform rows (design review R5-4, commit
+21bf0b8): 84,701 cells (22,729 flops), 13,317 um2 of cells and 14,970 um2
+after the scan swap. The outline stays as fixed at the freeze, so the
+floorplan's utilization is 47.3% and global placement spreads the cells to
+a density of 0.65 (0.70 before).
 
 Where the cells go
 ~~~~~~~~~~~~~~~~~~

@@ -30,19 +30,16 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the die keeps the ratio and the core the utilization, so the core's
-# height carries the margin's share of the ratio
-set utilization [setting UTILIZATION 0.46]
-set aspect [setting ASPECT 1.4]
+# frozen at release 1.1's, which the locked die area holds: there the die
+# kept a ratio of 1.4 and the core 46% utilization of the cells after the
+# scan swap and the SRAMs. The cells of later RTL fill the same core
+set utilization 0.46
+set aspect 1.4
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $swap_growth + $macro_area) / $utilization}]
-set width [expr {(-2.0 * ($aspect - 1.0) * $margin
-                  + sqrt(pow(2.0 * ($aspect - 1.0) * $margin, 2) + 4.0 * $aspect * $core_target))
-                 / (2.0 * $aspect)}]
-set core_width [expr {round($width / $site_width) * $site_width}]
-set core_height [expr {round(($aspect * ($core_width + 2.0 * $margin) - 2.0 * $margin) / $row_height) * $row_height}]
+set core_width [setting CORE_WIDTH 201.312]
+set core_height [setting CORE_HEIGHT 282.690]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

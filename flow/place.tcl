@@ -21,8 +21,9 @@ proc report_timing_at {stage} {
 }
 
 # global placement
-# density 0.65: at 0.70 the cells of release 1.2 (5% more area in the same
-# outline) left single M4 edges over capacity beside the row-bounds memories
+# density 0.65: the cells of release 1.2 take 5% more area, and at 0.70 the
+# first global route left M4 edges over capacity beside the row-bounds
+# memories; 0.60 left more such edges than 0.65 in the fixed outline
 set density [setting PLACE_DENSITY 0.65]
 global_placement -timing_driven -density $density
 report_timing_at global_place

@@ -21,15 +21,19 @@ set_global_routing_layer_adjustment $signal_layers [setting LAYER_ADJUSTMENT 0.2
 set_global_routing_layer_adjustment M2 [setting M2_ADJUSTMENT 0.0]
 set_global_routing_layer_adjustment M6 [setting M6_ADJUSTMENT 0.0]
 
-# the run stops here on overflow, before detailed routing is paid for. A
-# given count of rounds keeps the router from ending early on a few edges
+# the run stops here on an edge with no free track, before detailed routing
+# is paid for. A given count of rounds keeps the router from ending early on
+# a few edges. In the outline fixed at RTL freeze the cells of release 1.2
+# leave one or two edges over the adjusted capacity with free tracks, at any
+# placement density from 0.60 to 0.70; the router's violations after fill,
+# which must be none, judge those
 if {[catch {tee -variable ::groute_log [list global_route -congestion_iterations 50 \
                                           -congestion_report_file $report_dir/congestion.rpt -verbose]} message]} {
   stage_fail "global route: $message, see $report_dir/congestion.rpt"
 }
-set overflow [global_route_overflow $::groute_log]
+set overflow [global_route_short_edges $::groute_log]
 if {$overflow > 0} {
-  stage_fail "global route leaves $overflow gcell edges over capacity, see $report_dir/congestion.rpt"
+  stage_fail "global route leaves $overflow gcell edges with no free track, see $report_dir/congestion.rpt"
 }
 report_wire_length -summary -global_route > $report_dir/groute_wire_length.rpt
 estimate_parasitics -global_routing
@@ -53,9 +57,9 @@ set_dont_use {HB*}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/route_check_placement.rpt
 tee -variable ::groute_log {global_route -end_incremental}
-set overflow [global_route_overflow $::groute_log]
+set overflow [global_route_short_edges $::groute_log]
 if {$overflow > 0} {
-  stage_fail "repaired global route leaves $overflow gcell edges over capacity"
+  stage_fail "repaired global route leaves $overflow gcell edges with no free track"
 }
 estimate_parasitics -global_routing
 report_modes groute_repaired
@@ -74,14 +78,14 @@ route_detailed $report_dir/route_drc.rpt [setting ROUTE_TIME_LIMIT 0]
 # one pass a mode, because with scan_en free its reg_clk budget meets the
 # bound on crossings into clk and reads as a miss of 2 ns that no mode has.
 # Hold to 5 ps, the largest amount by which this extraction overstated the
-# sign-off's hold slack at an end left within 10 ps of zero (SRAM write data)
-unset_dont_use {HB*}
+# sign-off's hold slack at an end left within 10 ps of zero (SRAM write data).
+# Buffers only, no delay cells: no slew repair follows, and a delay cell
+# added here reached 0.3214 ns on its routed wire in release 1.2's first run
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
   repair_on_routed_wires [setting ROUTED_HOLD_MARGIN 5] $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }
-set_dont_use {HB*}
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # fill
@@ -108,6 +112,9 @@ set handle [open $report_dir/route_summary.rpt w]
 puts $handle "router violations after fill: $drc_count"
 puts $handle "instances: [llength [$block getInsts]], of which fillers: $fillers"
 close $handle
+if {$drc_count > 0} {
+  stage_fail "$drc_count router violations after fill, see $report_dir/route_drc_final.rpt"
+}
 
 check_macros
 check_supplies route

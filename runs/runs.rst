@@ -379,3 +379,13 @@ routing.
      - 0 router violations
      - 28,340
      - Uniform rows
+   * - ``d60``
+     - 8277af9 with the outline fixed, density 0.60, 4 threads
+     - global route, stopped
+     -
+     -
+     -
+     - 2 gcell edges (free tracks)
+     -
+     -
+     - Uniform rows

@@ -151,3 +151,33 @@ and the revision changed 0.02% of the cells. The revision's incremental
 routes now stop only on an edge with no free track, and the revision stops
 on any router violation after fill, which it did not check before.
 
+The second record run (commit f10ee09) built both layouts and signed off
+the base with three failures::
+
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst hold26015/Y 0.3214 ns (at most 0.32)
+   FAIL  goals        fail die_area_um2: 59594 (at most 57959)
+   ERROR ir           power.sources: ['M7', 107.176, 245.0] lies on no wire of VDD
+
+The floorplan script had sized the die from the synthesized cells at 46%
+utilization, as at RTL freeze, so the larger RTL grew it to 206.280 x 288.900
+um; the supply feed points, placed for the frozen outline, then missed the
+straps. The outline is now fixed at the freeze's (core 201.312 x 282.690 um),
+and the utilization and floorplan checks hold the core to it and the
+utilization at 45% or more (the 46% of the freeze less the check's
+tolerance), since later RTL fills the fixed core further: 47.3% here. The
+run was stopped before the revision's sign-off.
+
+``hold26015``, an ``HB1xp67`` delay cell, was one of 303 hold cells that the
+repair on extracted wires added with the 5 ps margin, and no slew repair
+follows that repair. It now uses buffers only, as the slew repair on global
+routes covers the cells of the earlier stages.
+
+In the fixed outline the base's global route at a density of 0.65 left one
+edge over the adjusted capacity with free tracks, and two at 0.60 (run
+``d60``), and the route stage stopped on it as it did on any overflow. The
+base's global routes now stop only on edges with no free track, as the
+revision's do, and the route stage fails on any router violation after
+fill. The rebuilt base: setup +11.6 ps at SS and hold +9.5 ps at FF in the
+flow, 4,042 hold cells (89 SRAM, 966 scan, 2,409 data, 578 other), no router
+violation.
+

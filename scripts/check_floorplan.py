@@ -9,6 +9,7 @@ import sys
 
 UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE_PCT = 0.5
+FROZEN_CORE_UM = (201.312, 282.690)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
 CHANNEL_UM = (6.0, 10.0)
@@ -200,8 +201,12 @@ def check_outline(check, layout, floorplan, library, settings):
         width, height = library.size[master]
         area += width * height
     utilization = 100.0 * area / core_area
-    check.hold("utilization at the floorplan", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-               "%.2f%% of the core, target %.0f%%" % (utilization, UTILIZATION_PCT))
+    # the core fixed at RTL freeze for 46%; later RTL fills it further
+    check.hold("core fixed at RTL freeze", all(abs(got - want) < 0.027 for got, want in
+                                                zip((core[2] - core[0], core[3] - core[1]), FROZEN_CORE_UM)),
+               "core %.3f x %.3f um, fixed %.3f x %.3f um" % (core[2] - core[0], core[3] - core[1], *FROZEN_CORE_UM))
+    check.hold("utilization at the floorplan", utilization >= UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT,
+               "%.2f%% of the core, at least the %.0f%% of RTL freeze" % (utilization, UTILIZATION_PCT))
 
 
 def check_macros(check, layout, library, settings):

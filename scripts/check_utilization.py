@@ -10,6 +10,9 @@ from check_floorplan import BANK, BOUNDS_MEMORY, Layout, Library
 
 TARGET_PCT = 46.0
 TOLERANCE_PCT = 1.0
+# the core fixed at RTL freeze from 46% of the frozen RTL's cells and the SRAMs
+FROZEN_CORE_UM = (201.312, 282.690)
+SITE_UM = 0.054
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -60,10 +63,18 @@ def main():
         print("utilization_pct: FAIL, cannot read the floorplan: %s" % error)
         return 1
 
+    # the outline stays as fixed at RTL freeze, so later RTL may fill it above
+    # the starting 46%, never below it
+    with open(os.path.join(arguments.run, "settings.json")) as handle:
+        core = json.load(handle)["core"]
+    size = (core[2] - core[0], core[3] - core[1])
+    frozen = all(abs(got - want) < SITE_UM / 2 for got, want in zip(size, FROZEN_CORE_UM))
     figure = 100.0 * (cell_area + macro_area) / core_area
-    passed = abs(figure - TARGET_PCT) <= TOLERANCE_PCT
-    print("utilization_pct: %s, %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% within %.0f point"
-          % ("PASS" if passed else "FAIL", figure, cell_area, macro_area, core_area, TARGET_PCT, TOLERANCE_PCT))
+    passed = frozen and figure >= TARGET_PCT - TOLERANCE_PCT
+    print("utilization_pct: %s, %.2f%% (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um), "
+          "core fixed at RTL freeze %.3f x %.3f um for %.0f%%, at least %.0f%%"
+          % ("PASS" if passed else "FAIL", figure, cell_area, macro_area, size[0], size[1],
+             FROZEN_CORE_UM[0], FROZEN_CORE_UM[1], TARGET_PCT, TARGET_PCT - TOLERANCE_PCT))
     return 0 if passed else 1
 
 
