@@ -181,3 +181,22 @@ fill. The rebuilt base: setup +11.6 ps at SS and hold +9.5 ps at FF in the
 flow, 4,042 hold cells (89 SRAM, 966 scan, 2,409 data, 578 other), no router
 violation.
 
+Sign-off checks of the base, before the whole run
+-------------------------------------------------
+
+The base of commit fa08e34 (final DEF SHA-256 69c7a32b..., equal to the one
+that the third record run builds) went through sign-off's ``slack``,
+``electrical`` and ``ir`` checks alone (``--only``; ``goals`` needs the
+figures of a whole run and could not judge there)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        48 of 48 items passed
+   setup func SS    0.022651 ns, u_gather.u_store.select_first[52]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[51]$_DFF_P_/D
+   hold func FF     0.008273 ns, jag_in_tdata[48] to u_scatter.g_input[1].data[48]$_DFF_P_/D
+   slew func SS     0 pins over; worst rebuffer14707/A 0.2576 ns (at most 0.32)
+
+``ir`` passed both rails. ``make hold-gap`` on these reports: the largest
+gap between the flow's hold slack and sign-off's at ends within 10 ps of zero
+is +2.1 ps at the routed stage, and the flow's final +9.5 ps less the 5 ps
+margin is +4.5 ps, under sign-off's +8.3 ps (review finding R5-1).
+
