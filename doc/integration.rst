@@ -61,7 +61,7 @@ register through buffers or an inverter, so the top level owns the rest of
 each budget. The ports below meet logic before their nearest register
 (``make port-logic``, on the routed databases of release 1.2 as its record
 run builds them: run ``main``, the base layout, and run ``eco``, the
-revision, of commit e56ef83). Depth counts the cells on the worst path other
+revision, of commit fa08e34). Depth counts the cells on the worst path other
 than buffers, inverters, delay cells and registers. Slack is the flow's timer
 at SS in functional mode, on each layout's extracted parasitics. Release
 1.1's layout read +6.4, -87.4 and +14.6 ps at ``jag_in_tvalid`` in the three
@@ -79,69 +79,70 @@ columns, and sign-off's slack check reads a few ps above this timer.
    * - ``jag_in_tvalid``
      - 1
      - 12
-     - +19.6
-     - -74.2
-     - +18.5
+     - +72.9
+     - -20.9
+     - +40.1
    * - ``jag_in_tlast``
      - 1
      - 2
-     - +171.0
-     - +77.2
-     - +76.1
+     - +217.4
+     - +123.6
+     - +127.9
    * - ``grad_in_tvalid``
      - 1
-     - 4
-     - +44.6
-     - +44.6
-     - +39.2
+     - 2
+     - +84.4
+     - +84.4
+     - +64.2
    * - ``grad_in_tlast``
      - 1
      - 3
-     - +47.1
-     - +47.1
-     - +49.5
+     - +72.2
+     - +72.2
+     - +56.7
    * - ``tile_out_tready``
      - 1
-     - 4
-     - +57.1
-     - +57.1
-     - +56.0
+     - 3
+     - +72.0
+     - +72.0
+     - +73.9
    * - ``grad_out_tready``
      - 1
      - 2
-     - +127.3
-     - +127.3
-     - +126.6
+     - +83.8
+     - +83.8
+     - +85.7
    * - ``reg_addr``
      - 16 of 16
      - 1
-     - +2205.5
-     - +2205.5
-     - +2205.5
+     - +2205.8
+     - +2205.8
+     - +2205.8
    * - ``reg_wdata``
      - 19 of 32
      - 1
-     - +2212.7
-     - +2212.7
-     - +2212.7
+     - +2219.8
+     - +2219.8
+     - +2219.8
    * - ``reg_req``, ``reg_we``
      - 1 each
      - 1
-     - +2233.9, +2226.7
+     - +2232.0, +2233.3
      - the same
      - the same
 
 In release 1.0's layout ``grad_out_tvalid`` also met one gate on its way out
 (+121.9 ps); since release 1.1 the repairs leave buffers and inverters only
-there (+189.5 ps on the base of release 1.2, +197.1 ps on the revision).
+there (+67.7 ps on the base of release 1.2, +78.7 ps on the revision).
 
 ``tile_out_tready`` and ``grad_out_tready`` drive the clock-gate enables of
 their output registers through a short buffer tree, since an AXI4-Stream
 master must know at each edge whether its beat was taken. ``jag_in_tvalid``
-reaches the scatter's 12-bit beat count through a carry chain; it is the
-block's worst setup path at the base budgets. The ``reg_`` inputs meet the
+reaches the scatter's 12-bit beat count through a carry chain; it was the
+block's worst setup path at the base budgets in release 1.1, and in release
+1.2 a path of the gather's beat assembly is (sign-off +22.7 ps at SS). The ``reg_`` inputs meet the
 enable multiplexer of the register that takes them, and have most of their
-4 ns. The lengths (``len_in_``) go straight to registers and keep 99 ps at
+4 ns. The lengths (``len_in_``) go straight to registers and keep 131 ps at
 the revised 50% (148 ps in release 1.1). ``scan_en`` is held low in this mode and not timed here.
 
 The outside share of the period is:
