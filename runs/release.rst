@@ -456,3 +456,101 @@ five lines are the revision's. The clone's files were unchanged at the end
 ``.ci/run`` on a clean clone of commit 21775d8 (the release commit b1aae36
 with the release table's commit filled in), with an empty ``HOME``: passed
 (exit 0) in 322 s.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the RTL for uniform rows (commit 21bf0b8) and the flow
+(runs/uniform_rows.rst has the causes and fixes). Its figures are recorded
+by a run with ``SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``, as
+release run 4 did for 1.1; the release run proper, plain ``make signoff``
+from a clean checkout, follows it.
+
+Release runs 6 and 7: stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release run 6 (commit e56ef83, started 22:58:37 UTC on 2026-12-22) built
+both layouts, and the revision's idle-power check then failed: 2,097 errors
+in the workload simulation of the revision's final netlist, in bits 48 to 51
+of bank 7's words. The scan reorder had moved a functional load with chain
+15's scan-out buffer (fixed at f725c0c). The run was stopped. A run of
+f725c0c was stopped in synthesis, once the revision's script had failed on
+the new base by hand (one M2 edge over the adjusted capacity, with free
+tracks; fixed at f10ee09).
+
+Release run 7 (commit f10ee09, started 23:40:10) built both layouts and
+signed off the base with three failures, and was stopped in the revision's
+sign-off::
+
+   SIGNOFF FAIL chartres_jde (not signed off): 25 passed; failed: ir, electrical, goals
+   fail slew/func/SS: 1 pins over; worst hold26015/Y 0.3214 ns (at most 0.32)
+   fail die_area_um2: 59594 (at most 57959)
+   error drop/VDD: power.sources: ['M7', 107.176, 245.0] lies on no wire of VDD
+
+The die had grown with the cells, and a delay cell of the last hold repair
+drove a routed wire too slowly. Both were fixed at fa08e34.
+
+Release run 8 (commit fa08e34): the record of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started 2026-12-23 at 01:18:28 UTC with ``make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in a clean clone of
+commit fa08e34, ``build/`` linked to an empty folder, the locked limits
+beside the clone, on 15 cores with 47 GB of memory and no swap. Until 01:49
+a sign-off of the base's slack, electrical and ir checks and a CI run ran
+beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 01:18:41
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 01:18:46, 01:19:26, 01:21:19, 01:22:27, 01:22:32
+   * - Base GDS and views
+     - 01:25:08, 01:25:44
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 01:27:02, 01:27:08
+   * - Revision GDS and views
+     - 01:29:59, 01:30:40
+   * - Revision own checks (beside the base's sign-off)
+     - 01:41:41
+   * - Base sign-off (8 jobs, ``--record``): SIGNOFF PASS
+     - 02:26:04
+
+The base's final DEF has SHA-256 69c7a32badb2c2c5...; the revision's
+09542f8403ab4ef5.... The process tree of ``make signoff`` held at most 34 GB
+(02:31:56, the revision's sign-off beside the base's own checks).
+
+::
+
+   SIGNOFF PASS chartres_jde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   base      setup/func/SS     0.022651 ns, u_gather.u_store.select_first[52]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[51]$_DFF_P_/D
+   base      hold/func/FF      0.008273 ns, jag_in_tdata[48] to u_scatter.g_input[1].data[48]$_DFF_P_/D
+   base      slew/func/SS      0 pins over; worst rebuffer14707/A 0.2576 ns (at most 0.32)
+   base      power total       112.262 mW, leakage 2.443 mW (test=workload, mode func, corner TT)
+   base      ir, drc, routing  pass (2, 3 and 6 items)
+
+The revision's own checks::
+
+   eco_cells_pct: PASS, 0.02% (3 added, 8 resized, 10 moved, 0 removed of 101621 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 6.6% (idle 2.085 mW, load 31.537 mW), limit 15%
+
+The base's own checks (beside the revision's sign-off)::
+
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   uniform_rows_pct: PASS lowest 95.3% (L 76, M 76, backward)
+   utilization_pct: PASS, 47.28% (cells 14970.4 um2, macros 11938.1 um2, core 201.312 x 282.690 um), core fixed at RTL freeze 201.312 x 282.690 um for 46%, at least 45%
+   floorplan check: 30 passed, 0 failed
+   slvt_pct: PASS, 6.0% SLVT (5610 of 93758 standard cells, LVT 15030, RVT 73118), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 6.6% (idle 2.075 mW, load 31.461 mW), limit 15%
+
+The revision's sign-off was still running when this record was written.

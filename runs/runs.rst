@@ -389,3 +389,33 @@ routing.
      -
      -
      - Uniform rows
+   * - ``main`` (release run 6)
+     - e56ef83, from a clean checkout, ``--record``
+     - GDS and views; stopped: the revision's idle-power simulation failed on a netlist fault from the scan reorder
+     - +2.3 final
+     - 0
+     - +8.4 at FF
+     - 0
+     - 0 router violations
+     - 28,347
+     - Uniform rows, Release runs
+   * - ``main`` (release run 7)
+     - f10ee09, from a clean checkout, ``--record``
+     - whole sign-off: SIGNOFF FAIL (ir, electrical, goals); stopped
+     - +13.5 in sign-off
+     - 0
+     - +8.4 at FF in sign-off
+     - 0
+     - 0 router violations
+     - die 59,594 um2
+     - Uniform rows, Release runs
+   * - ``main`` (release run 8)
+     - fa08e34, from a clean checkout, ``--record``
+     - GDS, views, whole sign-off: SIGNOFF PASS; own checks pass
+     - +11.6 final (+22.7 in sign-off)
+     - 0
+     - +9.5 at FF (+8.3 in sign-off)
+     - 0
+     - 0 router violations
+     - 16,239 (sign-off cell area)
+     - Uniform rows, Release runs

@@ -200,3 +200,127 @@ gap between the flow's hold slack and sign-off's at ends within 10 ps of zero
 is +2.1 ps at the routed stage, and the flow's final +9.5 ps less the 5 ps
 margin is +4.5 ps, under sign-off's +8.3 ps (review finding R5-1).
 
+Before and after
+----------------
+
+Release 1.1 is release run 4 and 5 (commits bd7cdc2 and ebfd56e, equal
+figures); release 1.2 is release run 8 (commit fa08e34). Sign-off figures
+are the whole sign-offs'; hold cells and router violations the flow's final
+reports; the idle share the own check's. The revision's sign-off of release
+run 8 had not ended when this table was written, so its sign-off column is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 base
+     - 1.2 base
+     - 1.1 revision
+     - 1.2 revision
+   * - Lowest uniform job at 8 lanes, model / RTL (%)
+     - 87.8 / 67.9
+     - 95.3 / 95.3
+     - the same RTL
+     - the same RTL
+   * - Workload, model / testbench (%)
+     - 97.1 / 99.0
+     - 98.3 / 99.0
+     -
+     -
+   * - Synthesized cells
+     - 79,536
+     - 84,701
+     -
+     -
+   * - Standard cells laid out
+     - 96,303
+     - 101,621
+     - 96,314
+     - 101,624
+   * - Hold cells (SRAM / scan / data / other)
+     - 3,712 (24 / 776 / 2,342 / 570)
+     - 4,042 (89 / 966 / 2,409 / 578)
+     - 3,712 (24 / 776 / 2,342 / 570)
+     - 4,042 (89 / 966 / 2,409 / 578)
+   * - Standard-cell area, sign-off (um2)
+     - 15,426.1
+     - 16,239.4
+     - 15,428.1
+     -
+   * - Power / leakage at TT, workload (mW)
+     - 111.168 / 2.411
+     - 112.262 / 2.443
+     - 111.278 / 2.411
+     -
+   * - Idle share (%)
+     - 6.8
+     - 6.6
+     - 6.8
+     - 6.6
+   * - Setup at SS, func / shift (ps)
+     - +10.7 / +675.8
+     - +22.7 / +657.1
+     - +14.2 / +675.8
+     -
+   * - Setup at FF, func / shift (ps)
+     - +218.7 / +818.3
+     - +230.2 / +809.1
+     - +187.4 / +818.3
+     -
+   * - Hold at SS, func / shift (ps)
+     - +22.1 / +22.1
+     - +26.3 / +26.3
+     - +22.1 / +22.1
+     -
+   * - Hold at FF, func / shift (ps)
+     - +5.4 / +5.4
+     - +8.3 / +8.3
+     - +3.0 / +3.0
+     -
+   * - Worst slew at SS (ns)
+     - 0.2723
+     - 0.2576
+     - 0.3025
+     -
+   * - Wire length, sign-off (um)
+     - 1,168,070
+     - 1,203,971
+     - 1,240,970
+     -
+   * - Scan chains (flops)
+     - 17, 178 to 1,350
+     - 17, 178 to 1,407
+     - 17, 178 to 1,350
+     - 17, 178 to 1,407
+   * - DRC (sign-off) and router violations
+     - pass, 0
+     - pass, 0
+     - pass, 0
+     - 0
+
+The idle power by group (own check, mW, idle and load; release 1.1's base
+in Idle power, Breakdown by group)::
+
+   group                     cells    idle mW    load mW     (base of release run 8)
+   clock buffers              1641      0.825      4.858
+   clock gates                 228      0.036      0.435
+   memory clock buffers         18      0.408      0.408
+   memory clock taps            14      0.246      0.246
+   registers                 22729      0.500     10.008
+   hold cells                 4042      0.000      0.725
+   port buffers               2309      0.000      1.122
+   other logic               70640      0.060     13.659
+   sum                      101621      2.076     31.462
+   idle_power_pct: PASS, 6.6% (idle 2.075 mW, load 31.461 mW), limit 15%
+
+The idle share fell from 6.8% to 6.6%: the SRAM clock taps are one fewer
+(14) and draw 0.246 mW against 0.273 mW, and the load rose by 0.95 mW with
+the larger RTL.
+
+Every own check of both revisions passed in release run 8 (reset, uniform
+rows 95.3%, utilization 47.28% in the core fixed at RTL freeze, floorplan 30
+of 30, SLVT 6.0%, both chains checks 17 of 17 chains of 178 to 1,407 flops,
+idle share 6.6% on each revision, the revision's cells 0.02%, macros and
+grid unchanged).
+
