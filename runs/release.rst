@@ -553,4 +553,19 @@ The base's own checks (beside the revision's sign-off)::
    scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
    idle_power_pct: PASS, 6.6% (idle 2.075 mW, load 31.461 mW), limit 15%
 
-The revision's sign-off was still running when this record was written.
+The revision's sign-off (8 jobs, ``--record``) ended at 03:23:22 with
+SIGNOFF PASS, and ``make signoff`` with exit status 0 at 03:23:34, after 2
+hours 5 minutes. Both sign-offs wrote their figures into runs/signoff.csv,
+the clone's only changed file::
+
+   SIGNOFF PASS chartres_jde_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   revision  setup/func/SS     0.025978 ns, u_gather.u_store.select_first[52]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[51]$_DFF_P_/D
+   revision  hold/func/FF      0.00668 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   revision  slew/func/SS      0 pins over; worst input16311/A 0.3086 ns (at most 0.32)
+   revision  power total       112.325 mW, leakage 2.443 mW (test=workload, mode func, corner TT)
+   revision  ir, drc, routing  pass (2, 3 and 6 items)
+
+The revision's worst slew, 0.3086 ns, is above the 0.304 ns that review
+finding R4-5 set as an aim (5% inside the limit), on a port buffer; it is
+within the limit of 0.32 ns.

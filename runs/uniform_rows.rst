@@ -206,9 +206,7 @@ Before and after
 Release 1.1 is release run 4 and 5 (commits bd7cdc2 and ebfd56e, equal
 figures); release 1.2 is release run 8 (commit fa08e34). Sign-off figures
 are the whole sign-offs'; hold cells and router violations the flow's final
-reports; the idle share the own check's. The revision's sign-off of release
-run 8 had not ended when this table was written, so its sign-off column is
-empty.
+reports; the idle share the own check's.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +245,12 @@ empty.
      - 15,426.1
      - 16,239.4
      - 15,428.1
-     -
+     - 16,239.8
    * - Power / leakage at TT, workload (mW)
      - 111.168 / 2.411
      - 112.262 / 2.443
      - 111.278 / 2.411
-     -
+     - 112.325 / 2.443
    * - Idle share (%)
      - 6.8
      - 6.6
@@ -262,32 +260,32 @@ empty.
      - +10.7 / +675.8
      - +22.7 / +657.1
      - +14.2 / +675.8
-     -
+     - +26.0 / +657.1
    * - Setup at FF, func / shift (ps)
      - +218.7 / +818.3
      - +230.2 / +809.1
      - +187.4 / +818.3
-     -
+     - +210.2 / +809.1
    * - Hold at SS, func / shift (ps)
      - +22.1 / +22.1
      - +26.3 / +26.3
      - +22.1 / +22.1
-     -
+     - +25.1 / +25.1
    * - Hold at FF, func / shift (ps)
      - +5.4 / +5.4
      - +8.3 / +8.3
      - +3.0 / +3.0
-     -
+     - +6.7 / +6.7
    * - Worst slew at SS (ns)
      - 0.2723
      - 0.2576
      - 0.3025
-     -
+     - 0.3086
    * - Wire length, sign-off (um)
      - 1,168,070
      - 1,203,971
      - 1,240,970
-     -
+     - 1,274,570
    * - Scan chains (flops)
      - 17, 178 to 1,350
      - 17, 178 to 1,407
@@ -297,7 +295,7 @@ empty.
      - pass, 0
      - pass, 0
      - pass, 0
-     - 0
+     - pass, 0
 
 The idle power by group (own check, mW, idle and load; release 1.1's base
 in Idle power, Breakdown by group)::
