@@ -280,10 +280,15 @@ covers it. Test names are runs of the testbench
        (``make hold-gap``, scripts/hold_gap.py). Among ends within 10 ps of
        zero the largest gap of the routed stage is +3.0 ps in the base and
        +5.0 ps in the revision, both at SRAM write-data inputs, so both
-       routed repairs now use 5 ps (base: flow/route.tcl; revision:
+       routed repairs used 5 ps (base: flow/route.tcl; revision:
        flow/eco.tcl, a margin argument of the revision's repair). On release
        run 5, flow minus margin is +3.3 and +2.1 ps against sign-off's +5.4
-       and +3.0 ps. The earlier stages keep 0 and 2 ps, because the routed
+       and +3.0 ps. On release 1.2 (release run 8) the base's largest gap
+       near zero is +2.1 ps (+4.5 against +8.3 ps), and the revision's
+       +6.4 ps at an SRAM address input, over its 5 ps margin, while flow
+       minus margin stays under sign-off's (+4.5 against +6.7 ps); the
+       revision's margin is now 7 ps, which leaves its layout as it was (no
+       end under +9.46 ps in its repair's estimate). The earlier stages keep 0 and 2 ps, because the routed
        repair reads those ends again: the global-route estimate's gap near
        zero reaches +15.2 ps, and a 15 ps margin there added 372 hold cells
        for +1.4 ps.

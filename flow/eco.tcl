@@ -182,13 +182,14 @@ report_modes eco_pin_slew
 # as in the base run. Each round routes and extracts the changed nets again.
 # The setup margin covers the gap between this extraction and sign-off's (a
 # first run without one closed at +0.5 ps); no path of the base other than
-# the jagged input's lies under it. The hold margin is the routed stage's of
-# the base run, since the ends that the revision leaves near zero are SRAM
-# write-data inputs too
+# the jagged input's lies under it. The hold margin bounds the largest gap
+# between this extraction's hold slack and sign-off's at the ends that
+# sign-off puts within 10 ps of zero: +6.4 ps (an SRAM address input) on
+# release 1.2's revision, +5.0 ps on release 1.1's (make hold-gap)
 unset_dont_use {HB*}
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  revise_on_routed_wires [setting ECO_SETUP_MARGIN 12] [setting ECO_HOLD_MARGIN 5] \
+  revise_on_routed_wires [setting ECO_SETUP_MARGIN 12] [setting ECO_HOLD_MARGIN 7] \
     $platform_dir/rcx_patterns.rules
   unset_case_analysis [get_ports scan_en]
 }

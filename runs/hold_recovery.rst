@@ -259,6 +259,43 @@ measurement is repeated on each new layout, after its sign-off, with
 the largest gap near zero exceeds a margin or the flow's final hold minus
 the margin exceeds the sign-off's.
 
+Release 1.2's layouts (release run 8, commit fa08e34), measured after their
+whole sign-offs with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage estimate
+     - Ends
+     - All ends: mean, median, 95th percentile, largest
+     - Ends near zero
+     - Near zero: mean, largest
+     - Flow's final hold less the margin, sign-off's
+   * - base, extracted wires (margin 5 ps, ``make hold-gap RUN=main
+       HOLD_STAGES="routed final" HOLD_MARGINS="routed=5 final=5"``)
+     - 48,010
+     - -0.2, +0.6, +2.8, +9.4 ps
+     - 11
+     - +1.2, +2.1 ps (``u_scatter.g_input[1].data[48]``)
+     - +4.5 against +8.3 ps: PASS
+   * - revision, extracted wires (margin 5 ps, ``make hold-gap RUN=eco
+       HOLD_STAGES="routed final" HOLD_MARGINS="routed=5 final=5"``)
+     - 48,010
+     - -0.3, +0.6, +3.2, +9.4 ps
+     - 46
+     - +3.4, +6.4 ps (bank 6 ``addr_in[0]``)
+     - +4.5 against +6.7 ps; largest gap over the margin: FAIL
+
+On release 1.2's revision the largest gap near zero, +6.4 ps at an SRAM
+address input, exceeds the 5 ps margin, although the flow's final hold
+less 5 ps (+4.5 ps) stays under the sign-off's (+6.7 ps). The revision's
+margin is therefore 7 ps (``ECO_HOLD_MARGIN`` in flow/eco.tcl). The
+least hold slack that the revision's repair reads is +9.46 ps in every
+round, so the 7 ps margin finds no end to repair: the revision's stage run
+again on release run 8's base with the 7 ps margin (8 threads) wrote every
+report with the same SHA-256 and a DEF equal to release run 8's
+(09542f84...). The base keeps 5 ps.
+
 What limits the rest
 ~~~~~~~~~~~~~~~~~~~~
 
