@@ -294,7 +294,11 @@ least hold slack that the revision's repair reads is +9.46 ps in every
 round, so the 7 ps margin finds no end to repair: the revision's stage run
 again on release run 8's base with the 7 ps margin (8 threads) wrote every
 report with the same SHA-256 and a DEF equal to release run 8's
-(09542f84...). The base keeps 5 ps.
+(09542f84...). The base keeps 5 ps. On the layouts and sign-offs of release
+run 10 (commit f255775, the same DEFs) ``make hold-gap`` passes on both
+revisions with the flow's margins: base 5 ps, largest gap near zero +2.1
+ps, flow less margin +4.5 against sign-off's +8.3 ps; revision 7 ps, +6.4
+ps, +2.5 against +6.7 ps.
 
 What limits the rest
 ~~~~~~~~~~~~~~~~~~~~

@@ -461,10 +461,10 @@ Release 1.2
 -----------
 
 Release 1.2 changes the RTL for uniform rows (commit 21bf0b8) and the flow
-(runs/uniform_rows.rst has the causes and fixes). Its figures are recorded
-by a run with ``SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``, as
-release run 4 did for 1.1; the release run proper, plain ``make signoff``
-from a clean checkout, follows it.
+(runs/uniform_rows.rst has the causes and fixes). Its figures were recorded
+by release run 8 with ``SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``,
+as release run 4 did for 1.1, and release run 10, plain ``make signoff``
+from a clean checkout, is the release.
 
 Release runs 6 and 7: stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,3 +569,109 @@ the clone's only changed file::
 The revision's worst slew, 0.3086 ns, is above the 0.304 ns that review
 finding R4-5 set as an aim (5% inside the limit), on a port buffer; it is
 within the limit of 0.32 ns.
+
+Release run 9 (commit 2ce98d4): stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plain ``make signoff`` in a clean clone of commit 2ce98d4 started at
+03:32:15 UTC on 2026-12-23 and was stopped at 03:42:04 in the revision's
+GDS. ``make hold-gap`` on release run 8's revision, run beside it, had found
+the largest gap near zero at +6.4 ps, over the revision's 5 ps hold margin
+(runs/hold_recovery.rst, Margins at the ends near zero). Commit f255775
+raises that margin to 7 ps; the revision's stage run again with it wrote the
+same DEF, so release run 8's record still holds.
+
+Release run 10 (commit f255775): the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started 2026-12-23 at 03:43:03 UTC with plain ``make signoff`` in a clean
+clone of commit f255775, ``build/`` linked to an empty folder, the locked
+limits beside the clone, on 15 cores with 47 GB of memory and no swap
+configured. Nothing else ran on the machine beside it. ``make signoff`` ended with exit status 0 at 06:01:16,
+after 2 hours 18 minutes. Commit f255775 differs from the release commit in
+README.rst, doc/ and runs/ only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis
+     - 03:43:17
+   * - Base (run ``main``): floorplan, placement, tree, routing, final
+     - 03:43:20, 03:43:50, 03:45:30, 03:46:39, 03:46:45
+   * - Base GDS and views
+     - 03:49:58, 03:50:52
+   * - Revision (run ``eco``): script on the base's final database, final
+     - 03:52:08, 03:52:15
+   * - Revision GDS and views
+     - 03:55:24, 03:56:11
+   * - Revision own checks (beside the base's sign-off)
+     - 04:09:35
+   * - Base sign-off (8 jobs): SIGNOFF PASS
+     - 04:59:08
+   * - Base own checks (beside the revision's sign-off)
+     - 05:10:46
+   * - Revision sign-off (8 jobs): SIGNOFF PASS
+     - 06:01:03
+
+Memory, sampled every 10 s (``free`` for the machine, resident sizes summed
+over the process tree of ``make signoff``): the process tree held at most
+32.1 GB, at 05:05:04, while the revision's sign-off ran beside the base's own
+checks; in the base's sign-off phase at most 27.4 GB (04:03:43). The
+machine's memory in use peaked at 32.6 GB of 47 GB; no swap was configured,
+so none was used.
+
+Both final DEFs equal those of release run 8 (SHA-256 69c7a32b... for the
+base, 09542f84... for the revision), and both sign-offs' ``record`` checks
+(20 of 20 figures) compared them with release run 8's figures in
+runs/signoff.csv and found them equal.
+
+::
+
+   SIGNOFF PASS chartres_jde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chartres_jde_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   base      setup/func/SS     0.022651 ns, u_gather.u_store.select_first[52]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[51]$_DFF_P_/D
+   base      hold/func/FF      0.008273 ns, jag_in_tdata[48] to u_scatter.g_input[1].data[48]$_DFF_P_/D
+   base      slew/func/SS      0 pins over; worst rebuffer14707/A 0.2576 ns (at most 0.32)
+   base      power total       112.262 mW, leakage 2.443 mW (test=workload, mode func, corner TT)
+   base      ir, drc, routing  pass (2, 3 and 6 items)
+   revision  setup/func/SS     0.025978 ns, u_gather.u_store.select_first[52]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[51]$_DFF_P_/D
+   revision  hold/func/FF      0.00668 ns, u_bank_array.port_write_data[419]$_DFF_P_/QN to u_bank_array.g_bank[6].u_ram.u_macro/wd_in[35]
+   revision  slew/func/SS      0 pins over; worst input16311/A 0.3086 ns (at most 0.32)
+   revision  power total       112.325 mW, leakage 2.443 mW (test=workload, mode func, corner TT)
+   revision  ir, drc, routing  pass (2, 3 and 6 items)
+
+(figures from each sign-off's report, read with
+``scripts/signoff_figures.py``.)
+
+The own checks, as ``make signoff`` printed them (revision, then base)::
+
+   eco_cells_pct: PASS, 0.02% (3 added, 8 resized, 10 moved, 0 removed of 101621 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 6.6% (idle 2.085 mW, load 31.537 mW), limit 15%
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   uniform_rows_pct: PASS lowest 95.3% (L 76, M 76, backward)
+   utilization_pct: PASS, 47.28% (cells 14970.4 um2, macros 11938.1 um2, core 201.312 x 282.690 um), core fixed at RTL freeze 201.312 x 282.690 um for 46%, at least 45%
+   floorplan check: 30 passed, 0 failed
+   slvt_pct: PASS, 6.0% SLVT (5610 of 93758 standard cells, LVT 15030, RVT 73118), limit 32%
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 6.6% (idle 2.075 mW, load 31.461 mW), limit 15%
+
+The first five lines are the revision's; of the base's, the two
+``scan_chains`` lines are the placed netlist's (``check-scan``) and the
+final netlist's (``check-scan-final``). The clone's files were unchanged at
+the end (``git status`` empty). After the run, ``make hold-gap`` on its
+layouts passed with the flow's margins (base 5 ps: largest gap near zero
++2.1 ps, flow less margin +4.5 against sign-off's +8.3 ps; revision 7 ps:
++6.4 ps, +2.5 against +6.7 ps).
+
+Against release 1.1 (release run 5), the run took 2 hours 18 minutes
+against 2 hours 23, and 32.6 GB against 30.5 GB of memory at its peak.
+
+``.ci/run`` on a clean clone of commit f255775, with an empty ``HOME``:
+passed (exit 0) in 357 s.

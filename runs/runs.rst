@@ -415,7 +415,37 @@ routing.
      - +11.6 final (+22.7 in sign-off)
      - 0
      - +9.5 at FF (+8.3 in sign-off)
-     - 0
+     - 0 short of tracks (1 edge over the adjusted capacity, with free tracks)
      - 0 router violations
      - 16,239 (sign-off cell area)
      - Uniform rows, Release runs
+   * - ``eco`` (release run 8)
+     - fa08e34, from a clean checkout, on run ``main``, ``--record``
+     - GDS, views, whole sign-off: SIGNOFF PASS; own checks pass
+     - +14.5 final (+26.0 in sign-off)
+     - 0
+     - +9.5 at FF (+6.7 in sign-off)
+     - 0 short of tracks (135 edges over the adjusted capacity, with free tracks)
+     - 0 router violations
+     - 16,240 (sign-off cell area)
+     - Uniform rows, Release runs
+   * - ``main`` (release run 10)
+     - f255775, from a clean checkout, plain ``make signoff`` without swap
+     - GDS, views, whole sign-off compared with the record: SIGNOFF PASS; own checks pass
+     - +11.6 final (+22.7 in sign-off)
+     - 0
+     - +9.5 at FF (+8.3 in sign-off)
+     - 0 short of tracks (1 edge over the adjusted capacity, with free tracks)
+     - 0 router violations
+     - 16,239 (sign-off cell area)
+     - Release runs
+   * - ``eco`` (release run 10)
+     - f255775, from a clean checkout, on run ``main``
+     - GDS, views, whole sign-off compared with the record: SIGNOFF PASS; own checks pass
+     - +14.5 final (+26.0 in sign-off)
+     - 0
+     - +9.5 at FF (+6.7 in sign-off)
+     - 0 short of tracks (135 edges over the adjusted capacity, with free tracks)
+     - 0 router violations
+     - 16,240 (sign-off cell area)
+     - Release runs
