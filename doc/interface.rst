@@ -277,11 +277,14 @@ The requester raises ``reg_req`` with ``reg_addr``, ``reg_we`` and
 exactly one ``reg_clk`` cycle, with ``reg_rdata`` valid in that cycle on a
 read. After ``reg_ack`` the requester lowers ``reg_req`` for at least one
 cycle before the next request. The block takes a new request only after it has
-seen ``reg_req`` low. Every address is acknowledged. An unmapped address reads
-zero, and a write to it or to a read-only register has no effect. Reads of
-plain registers are acknowledged within 4 ``reg_clk`` cycles of ``reg_req``
-rising; counter reads cross to the core and are acknowledged within 24
-``reg_clk`` cycles while ``clk`` runs.
+seen ``reg_req`` low. Every address is acknowledged. Only the addresses in
+the table are mapped, and every other one, unaligned ones included, is
+unmapped. An unmapped address reads zero, and a write to it or to a read-only
+register has no effect. Writes and reads of plain registers are acknowledged
+within 4 ``reg_clk`` cycles, counted from the ``reg_clk`` edge that first
+samples ``reg_req`` high to the one that samples ``reg_ack`` high, both
+included. Counter reads cross to the core and are acknowledged within 24
+``reg_clk`` cycles, counted in the same way, while ``clk`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +301,7 @@ rising; counter reads cross to the core and are acknowledged within 24
      - 31:16 0x4A44, 15:8 version 1, 7:0 lane count LL (0x10 or 0x08)
    * - 0x0004
      - ``CONTROL``
-     - WO
+     - WO, reads 0
      - 0
      - 0 ``START``: writing 1 starts a job with ``DESCRIPTOR``
    * - 0x0008
@@ -358,7 +361,10 @@ start. A counter read while the core is in reset returns zero.
 Errors
 ~~~~~~
 
-Errors set sticky bits in ``ERROR`` and never stop a port. A job always ends.
+Errors set sticky bits in ``ERROR`` and never stop a port. A job always ends
+once its input streams have arrived. Beats that a drop state takes, up to its
+``tlast``, are not a later job's, so a source must end a late stream with
+``tlast``.
 
 .. list-table::
    :header-rows: 1
@@ -445,17 +451,28 @@ of its clock after the pin rises.
 A core reset alone abandons the job and empties every pipeline. The bounds
 are lost, and the drop state of ``len_in``, ``jag_in`` and ``grad_in`` ends.
 If a job was running or a start was on its way, the register port clears
-``BUSY`` and sets ``ABORT``; it never sets ``DONE`` for that job, and the job
-is never started again. The next accepted start runs normally.
+``BUSY`` and sets ``ABORT``. It never sets ``DONE`` for that job, the job is
+never started again, and ``ERROR`` and ``CUT`` keep the values that the start
+gave them. With no job running or starting, a core reset changes no register
+other than the counters. The next accepted start runs normally.
 
 A start accepted while the core is in reset, or before the core has come
-back from one, ends at once: ``BUSY`` clears and ``ABORT`` sets.
+back from one, ends at once: ``BUSY`` clears and ``ABORT`` sets. The core has
+come back within 8 ``reg_clk`` cycles of ``rst_n`` rising.
+
+A core reset acts at rising edges of ``clk``. Its effects on ``STATUS``, and
+the ``ABORT`` of a start while the core is in reset, follow once ``clk`` has
+given a rising edge with ``rst_n`` low. The handshake outputs of the streaming
+ports fall at once.
 
 A register reset alone returns every register to its reset value and leaves a
 running job to finish. The end of that job is not reported. ``STATUS.BUSY``
-reads 1 from the release until the core is idle, so a start in that time is
-refused with ``START_BUSY``. The register port acknowledges requests from the
-first cycle after the release.
+reads 1 from the release until the core is out of reset and idle, so a start
+in that time is refused with ``START_BUSY``. The register port acknowledges
+requests from the first cycle after the release, and a request held high
+through a register reset is taken after the release. A register reset within
+one ``reg_clk`` cycle after a start's acknowledge may withdraw the start, and
+the job then never runs.
 
 Ports take no beat while a job is not running, apart from the drop states
 above. A forward job's input ports start taking beats within a few cycles of

@@ -731,10 +731,12 @@ activity for power, with a full-load window and an idle window.
 
 ``throughput_pct`` is 100 times the beats on the busier streaming port of the
 active direction, divided by the cycles from that port's first beat to its
-last, for a 512-sample job with row lengths drawn uniformly from 32 to 128
-elements, sources always valid and sinks always ready. The workload runs such a
-job forward and backward at M of 32, 80 and 128, and reports the lowest of the
-six. The target is 90%.
+last, both included. When both ports carry the same number of beats, the lower
+of the two figures is given. The workload measures it for 512-sample jobs with
+row lengths drawn uniformly from 32 to 128 elements (in steps of 4 at 8 lanes
+and of 2 at 16 lanes), sources always valid and sinks always ready. It runs
+such a job forward and backward at M of 32, 80 and 128, and reports the lowest
+of the six. The target is 90%.
 
 The sign-off mutant check passes its bars. Four survivors of the default draw
 and one of ``--seed 2`` change no behaviour at the ports, so no test can catch

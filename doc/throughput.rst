@@ -17,13 +17,9 @@ measured 99.0% on the RTL at 8 lanes. Every uniform job with rows of 32
 elements or more reaches 90% in the model and on the RTL, at both lane counts
 (Uniform rows).
 
-``throughput_pct`` is 100 times the beats on the busier streaming port of the
-job's direction divided by the cycles from that port's first beat to its last.
-When both ports carry the same number of beats, the lower of the two figures
-is given. Sources are always valid and sinks always ready. The workload figure
-is the lowest of forward and backward jobs at M of 32, 80 and 128 with 512
-samples whose lengths are drawn uniformly from 32 to 128 elements, in steps of
-4 at 8 lanes and of 2 at 16 lanes.
+The figures are ``throughput_pct`` and the workload as the specification
+defines them (Verification), with sources always valid and sinks always ready
+in every job.
 
 Modelled structure
 ------------------
@@ -65,8 +61,8 @@ the following rules:
   read of the tile before it in that slot was presented. Both counts are seen
   one cycle late. Bounds are taken as read in time.
 
-The last rule holds in the RTL because a forward job reads each bounds word
-once from the row-bounds memories (the readout keeps the lengths that the
+For rows of 32 elements or more, the last rule holds in the RTL because a
+forward job reads each bounds word once from the row-bounds memories (the readout keeps the lengths that the
 scatter reads) and the gather's row queue covers the seven cycles from a
 bounds read to the beat assembly. Release 1.1 had neither, and the RTL then
 measured well below the model for rows of 32 to 44 elements (Uniform rows).
@@ -583,49 +579,81 @@ under 90%, on that of release 1.2 95.3% (L = M = 76, backward).
 
 Uniform rows shorter than 32 elements are outside the target. A beat that
 holds several whole rows needs one assembly step for each of them, so their
-backward figures fall as in the table below.
+backward figures fall as in the table below. A forward row needs a bounds
+write and a bounds read on the two single-port row-bounds memories, so the RTL
+places one row a clock, L/32 of a beat, and its forward figures for these rows
+fall below the model's, which takes the bounds as read in time. The RTL
+figures were measured with 512 samples by the uniform-row bench, M of 16, 20,
+24 and 28 at 8 lanes and the others at 16 lanes (runs/uniform_rows.rst, Rows
+under 32 elements).
 
 Lengths that are not a multiple of four are allowed only at 16 lanes.
 
-.. list-table:: Uniform rows, L = M
+.. list-table:: Uniform rows under 32 elements, L = M
+   :header-rows: 1
+
+   * - M
+     - 8 lanes
+     - Forward, model
+     - Forward, RTL
+     - Backward, model
+     - Backward, RTL
+   * - 16
+     - yes
+     - 80.5
+     - 50.0
+     - 50.0
+     - 50.0
+   * - 18
+     - no
+     - 90.3
+     - 56.3
+     - 56.1
+     - 56.3
+   * - 20
+     - yes
+     - 100.0
+     - 62.5
+     - 62.5
+     - 62.6
+   * - 22
+     - no
+     - 85.0
+     - 68.8
+     - 68.8
+     - 68.8
+   * - 24
+     - yes
+     - 92.5
+     - 74.9
+     - 75.0
+     - 75.1
+   * - 26
+     - no
+     - 93.1
+     - 81.1
+     - 81.1
+     - 81.3
+   * - 28
+     - yes
+     - 99.8
+     - 87.3
+     - 87.7
+     - 87.5
+   * - 30
+     - no
+     - 93.8
+     - 93.6
+     - 88.4
+     - 88.4
+
+.. list-table:: Uniform rows of 32 elements or more, L = M, cycle model
    :header-rows: 1
 
    * - M
      - 8 lanes
      - Forward
      - Backward
-   * - 16
-     - yes
-     - 80.5
-     - 50.0
-   * - 18
-     - no
-     - 90.3
-     - 56.1
-   * - 20
-     - yes
-     - 100.0
-     - 62.5
-   * - 22
-     - no
-     - 85.0
-     - 68.8
-   * - 24
-     - yes
-     - 92.5
-     - 75.0
-   * - 26
-     - no
-     - 93.1
-     - 81.1
-   * - 28
-     - yes
-     - 99.8
-     - 87.7
-   * - 30
-     - no
-     - 93.8
-     - 88.4
    * - 32
      - yes
      - 99.8

@@ -322,3 +322,34 @@ of 30, SLVT 6.0%, both chains checks 17 of 17 chains of 178 to 1,407 flops,
 idle share 6.6% on each revision, the revision's cells 0.02%, macros and
 grid unchanged).
 
+
+Rows under 32 elements
+----------------------
+
+The throughput tables gave the cycle model's forward figures for uniform rows
+under 32 elements, and the RTL does not reach them. The uniform-row bench was
+run on the RTL of release 1.4 with 512 samples and L = M below 32, at 8 lanes
+(M of 16, 20, 24 and 28) and at 16 lanes (M of 16 to 30), with
+``scripts/check_uniform_rows.py --cases`` (the 16-lane top as
+``scripts/uniform_sweep.py`` writes it). Every output beat matched the
+reference::
+
+   UNIFORM L 16 M 16 forward throughput 50.0  (under 90.0)
+   UNIFORM L 20 M 20 forward throughput 62.5  (under 90.0)
+   UNIFORM L 24 M 24 forward throughput 74.9  (under 90.0)
+   UNIFORM L 28 M 28 forward throughput 87.3  (under 90.0)
+   8 cases, 8 jobs checked, 0 errors, simulation 1.5 s wall time
+
+   UNIFORM L 18 M 18 forward throughput 56.3  (under 90.0)
+   UNIFORM L 22 M 22 forward throughput 68.8  (under 90.0)
+   UNIFORM L 26 M 26 forward throughput 81.1  (under 90.0)
+   UNIFORM L 30 M 30 forward throughput 93.6
+   16 cases, 16 jobs checked, 0 errors, simulation 2.5 s wall time
+
+Each forward row needs a bounds write and a bounds read on the two
+single-port row-bounds memories, so the RTL places one row a clock, and a row
+of L elements fills L/32 of a beat. The model takes the bounds as read in
+time and gave 80.5 to 100.0 for the same rows. The backward figures agree with
+the model within 0.3 points. The target covers rows of 32 elements or more,
+which the sweep holds at 95.3% or more, so the tables now give both figures
+for the short rows (Throughput, Uniform rows).
