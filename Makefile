@@ -48,7 +48,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .DELETE_ON_ERROR:
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
-  checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset check-uniform-rows \
+  checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset check-uniform-rows check-cut-reset \
   uniform-sweep checks-fail bench-quality \
   check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic hold-gap input-registers \
   signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report \
@@ -303,6 +303,11 @@ check-reset:
 check-uniform-rows:
 	$(CHECK_ENV) $(PYTHON) scripts/check_uniform_rows.py --build $(BUILD)/checks/uniform_rows
 
+# backward jobs whose gradient stream ends early in a late tile, and counter
+# reads across a short core reset, at both lane counts, from tb/cut_reset_tb.sv
+check-cut-reset:
+	$(CHECK_ENV) $(PYTHON) scripts/check_cut_reset.py --build $(BUILD)/checks/cut_reset
+
 # each SRAM clocked for its accesses alone and its capture register loaded
 # after each read, on the full-net dump of the workload run: the RTL's here,
 # a final netlist's as the idle-power check wrote it
@@ -314,7 +319,8 @@ check-memory-clocks-final: check-idle-power
 	$(PYTHON) scripts/check_memory_clocks.py --vcd $(BUILD)/checks/idle_power_$(RUN)/workload.vcd \
 	  --log $(BUILD)/checks/idle_power_$(RUN)/workload.log --build $(BUILD)/checks/memory_clocks_$(RUN)
 
-checks: check-floorplan check-utilization check-slvt check-scan check-reset check-uniform-rows check-memory-clocks
+checks: check-floorplan check-utilization check-slvt check-scan check-reset check-uniform-rows check-cut-reset \
+  check-memory-clocks
 
 # every uniform-row job with rows of 32 elements or more, at either lane count
 SWEEP_LANES ?= 8
@@ -394,6 +400,11 @@ checks-fail:
 	  tests/cases/idle_power_bad/idle_power_partial.rpt | grep -q '^idle_power_pct: FAIL, .* add up to'
 	$(CHECK_ENV) $(PYTHON) scripts/check_uniform_rows.py --replace tests/cases/uniform_rows_bad/jde_ctrl.sv \
 	  --build $(BUILD)/checks/uniform_rows_bad | grep -q '^uniform_rows_pct: FAIL lowest'
+	$(CHECK_ENV) $(PYTHON) scripts/check_cut_reset.py --replace tests/cases/late_cut_bad/jde_grad_write.sv \
+	  --build $(BUILD)/checks/cut_reset_late_bad | grep -q '^cut_reset: FAIL, .*jobs did not end'
+	$(CHECK_ENV) $(PYTHON) scripts/check_cut_reset.py --replace tests/cases/counter_reset_bad/jde_ctrl.sv \
+	  --build $(BUILD)/checks/cut_reset_counter_bad \
+	  | grep -q '^cut_reset: FAIL, .*counter \(captures of a changing value\|request answered\)'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def \
 	  | grep -q '^eco_cells_pct: FAIL'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised_macro.def \

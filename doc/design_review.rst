@@ -11,7 +11,8 @@ throughput of uniform rows (R5-4) and the review of release 1.1 (R5-1 to
 R5-3). Release 1.3 gates the SRAMs' clocks: G-1 to G-4 are the findings on
 the plan of that change before it was taken up, R7-1 the finding of the
 review of the plan and the draft RTL by a reviewer who had no part in them,
-and R6-1 to R6-3 the findings of the review of release 1.2. Each finding is
+and R6-1 to R6-3 the findings of the review of release 1.2. F-1 and F-2 are
+faults found in release 1.3's RTL, which release 1.4 mends. Each finding is
 kept here with the fix that the design carries and the test or run that
 covers it. Test names are runs of the testbench
 (``+test=NAME``).
@@ -463,3 +464,34 @@ covers it. Test names are runs of the testbench
        and 0.3035 ns in the revision, at base hold cells, so both aims are
        met, the revision's by 0.5 ps.
      - the release run's sign-offs (``electrical``) and ``final_hold_cells.rpt``
+   * - F-1
+     - A backward job whose gradient stream ends early on beat 0 or 1 of a
+       late tile, with rows longer than M, never ended: the gradient write
+       stopped its bounds fetch as soon as it took the early beat, so the
+       cut tile's bounds were never read and the beat waited for its mask
+       (``grad_in_tready`` low, ``BUSY`` for good). The input slice holds two
+       beats, so only beats 0 and 1 of a tile can be taken ahead of its
+       bounds.
+     - serious
+     - The bounds fetch goes on up to the cut tile (``tiles_ready`` is
+       limited to ``cut_tile`` + 1 while the cut is valid). The scatter
+       records a forward cut only when it consumes the beat with its bounds,
+       and no other unit stops on a cut.
+     - ``make check-cut-reset`` (tb/cut_reset_tb.sv, 20 late cuts at 8 and 16
+       lanes, also a sign-off extra bench); 16 of them hang on release 1.3's
+       file (``checks-fail``)
+   * - F-2
+     - A counter read whose request stayed high across a short core reset
+       was answered a second time after the release, with the cleared
+       counters, about 0.6 ns before the register side captured
+       ``counter_value`` from the first answer. The crossing is bounded to
+       one ``clk`` period, so the read could return a mix of both words.
+     - minor
+     - The core answers a counter request only after it has seen it low since
+       its reset, as it already did for a start. An assertion in
+       ``jde_ctrl`` fires on an answer without that. The other crossings
+       were read for the same case: a start already needed its request
+       seen low, and a completion held high across a register reset is
+       acknowledged and dropped while the register side resynchronises.
+     - ``make check-cut-reset`` (16 counter reads across short core resets);
+       the assertion fires on release 1.3's handshake (``checks-fail``)

@@ -356,7 +356,8 @@ included, count only while the job runs, and stop at 2^32-1. Beats that a
 drop state takes and discards are not counted. The counters read zero after a
 core reset, and after a register reset until the next accepted start.
 ``ERROR.START_BUSY`` is kept when a job ends and cleared by the next accepted
-start. A counter read while the core is in reset returns zero.
+start. A counter read while the core is in reset returns zero, and one that a
+core reset interrupts returns the count from before the reset or zero.
 
 Errors
 ~~~~~~

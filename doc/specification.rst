@@ -315,7 +315,9 @@ state on both sides.
 
 The core accepts a start only after it has seen the request low since its own
 reset. A request left high by a core reset in mid-handshake can therefore
-never start the abandoned job again. After its own reset the register side
+never start the abandoned job again. The counter handshake keeps the same
+rule, so a ``counter_value`` that the register side may still capture after a
+core reset is never loaded again under that capture. After its own reset the register side
 reports ``BUSY`` until the core is idle and every handshake is back at rest, so
 the end of a job that ran across a register reset is never reported as the end
 of a later one. Every crossing is bounded by ``set_max_delay

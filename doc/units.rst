@@ -254,15 +254,17 @@ Gradient write (``jde_grad_write``)
 The gradient write takes the gradient tiles. Two beats form column w of the
 tile (beat 2w gives elements 0 and 1 of each word, beat 2w+1 elements 2 and 3;
 when M/2 is odd the last column has only its first beat and elements 2 and 3
-are zero). Once the gather's ``tiles_freed`` + 8 > t, it reads the c of the 16
-samples through the column port, then presents column w of slot t mod 8 with
+are zero). Once the gather's ``tiles_freed`` + 8 > t, and after a cut up to
+the cut tile, it reads the c of the 16 samples through the column port, then presents column w of slot t mod 8 with
 the mask of live words and, in the next cycle, the data rotated to bank order.
 Input slice, skid and ``grad_in_tready`` are as in the scatter path.
 
 ``tiles_done`` counts tiles whose last column has been presented. The cut
 (``cut_valid``, ``cut_tile``, ``cut_beat``) and errors follow the interface
-document; after an early ``tlast`` the remaining columns and tiles are
-presented as done without writes, since the gather zero-fills them. ``done``
+document. The early beat can be taken before its tile's bounds have been read,
+since the input slice holds two beats, so the bounds of the tiles up to the
+cut tile are still read. After the early beat the remaining columns and tiles
+are presented as done without writes, since the gather zero-fills them. ``done``
 rises when every tile is done. ``beat_taken`` and ``stall_cycle`` are as in
 the scatter path. The drop state after a late ``tlast`` outlives the job.
 
@@ -343,7 +345,8 @@ runs. Forward jobs end when ``lengths_done``, the scatter's ``done`` and
 gather's ``done`` hold. The bounds become valid, with the job's N and M, at the
 end of a forward job, and invalid at its start. ``start_acknowledge`` follows
 ``start_request`` (raised on acceptance, lowered when the request is seen low).
-A counter request is answered with a snapshot of the selected counter. The
+A counter request is answered with a snapshot of the selected counter, only
+once the request has been seen low since the core's reset. The
 counters take the units' beat and stall flags only while ``core_busy`` is
 high, since the flags hold their last value once the datapath clock stops.
 

@@ -328,16 +328,24 @@ module jde_ctrl #(
     end
   end
 
-  // counter snapshot
+  // counter snapshot. A request left high by a core reset is never answered:
+  // the register side may capture counter_value from the answer given before
+  // the reset, and a second answer would change it under that capture
   logic       counter_pending;
   logic [1:0] counter_selected;
+  logic       counter_seen_low;
+  logic       counter_answer;
+
+  assign counter_answer = counter_seen_low & counter_request & ~counter_acknowledge & ~counter_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       counter_pending     <= 1'b0;
       counter_acknowledge <= 1'b0;
+      counter_seen_low    <= 1'b0;
     end else begin
-      counter_pending <= counter_request & ~counter_acknowledge & ~counter_pending;
+      counter_seen_low <= counter_seen_low | ~counter_request;
+      counter_pending  <= counter_answer;
       if (counter_pending) begin
         counter_acknowledge <= 1'b1;
       end else if (!counter_request) begin
@@ -347,7 +355,14 @@ module jde_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (counter_request && !counter_acknowledge && !counter_pending) begin
+    if (reset_n && counter_pending) begin
+      assert (counter_seen_low)
+        else $error("counter request answered that was not seen low since the core reset");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_answer) begin
       counter_selected <= counter_select;
     end
     if (counter_pending) begin

@@ -197,9 +197,16 @@ module jde_grad_write (
   logic              current_release;
   logic              next_valid;
   logic [15:0][6:0]  next_pairs;
+  logic [6:0]        tiles_open;
+  logic [6:0]        tiles_cut;
   logic [6:0]        tiles_ready;
 
-  assign tiles_ready = cut_valid ? 7'd0 : {1'b0, tiles_freed} + 7'd8;
+  // bounds are fetched for the tiles that have a free slot, and after a cut
+  // up to the cut tile, whose early beat may have been taken ahead of its
+  // bounds (the input slice holds two beats) and waits for its mask
+  assign tiles_open  = {1'b0, tiles_freed} + 7'd8;
+  assign tiles_cut   = {2'b0, cut_tile} + 7'd1;
+  assign tiles_ready = (cut_valid && (tiles_cut < tiles_open)) ? tiles_cut : tiles_open;
 
   jde_readout_bounds u_bounds (
     .clk            (clk),
