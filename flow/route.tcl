@@ -25,11 +25,52 @@ set_global_routing_layer_adjustment M6 [setting M6_ADJUSTMENT 0.0]
 # routing is paid for, since the 20% kept back is the room that detailed
 # routing and later revisions need. A given count of rounds keeps the router
 # from ending early on a few edges
-if {[catch {tee -variable ::groute_log [list global_route -congestion_iterations 50 \
-                                          -congestion_report_file $report_dir/congestion.rpt -verbose]} message]} {
-  stage_fail "global route: $message, see $report_dir/congestion.rpt"
+proc route_globally {report} {
+  if {[catch {tee -variable ::groute_log [list global_route -congestion_iterations 50 \
+                                            -congestion_report_file $report -verbose]} message]} {
+    stage_fail "global route: $message, see $report"
+  }
+  return [global_route_overflow $::groute_log]
 }
-set overflow [global_route_overflow $::groute_log]
+
+# cells within 1.5 um of an edge left over the adjusted capacity get a site of
+# padding on each side, up to three rounds. Such edges lie on the columns of
+# the M5 straps, whose via stacks take M4 tracks, where the logic is densest
+proc spread_congestion {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 1.5
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    set left [expr {round(($x0 - $margin) * $dbu)}]
+    set right [expr {round(($x1 + $margin) * $dbu)}]
+    set bottom [expr {round(($y0 - $margin) * $dbu)}]
+    set top [expr {round(($y1 + $margin) * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  puts "spreading [llength $names] cells around the edges over the adjusted capacity"
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  detailed_placement
+}
+
+set overflow [route_globally $report_dir/congestion.rpt]
+for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
+  file copy -force $report_dir/congestion.rpt $report_dir/congestion_$round.rpt
+  spread_congestion $report_dir/congestion_$round.rpt
+  set overflow [route_globally $report_dir/congestion.rpt]
+}
 if {$overflow > 0} {
   stage_fail "global route leaves $overflow gcell edges over the adjusted capacity, see $report_dir/congestion.rpt"
 }
