@@ -51,6 +51,13 @@ top = "uniform_rows_tb"
 files = ["tb/jde_reference_pkg.sv", "tb/uniform_rows_tb.sv"]
 plusargs = ["+samples=512"]
 
+# late cuts of the gradient stream, and counter reads across a short core
+# reset; the design stands flattened here, so the bench keeps to its ports
+[[extra_bench]]
+top = "cut_reset_tb"
+files = ["tb/jde_reference_pkg.sv", "tb/cut_reset_tb.sv"]
+defines = ["PORTS_ONLY"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

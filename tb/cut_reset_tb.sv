@@ -17,8 +17,17 @@ module cut_reset_tb;
   localparam logic [31:0] DONE  = 32'h2;
   localparam logic [31:0] ABORT = 32'h4;
 
+`ifndef PORTS_ONLY
   // code of the register side's counter read state that follows a capture
   localparam logic [1:0] COUNTER_READY = 2'd3;
+`endif
+
+  // reg_clk edges after a counter read's request: the register side raises
+  // its counter request on the third and first samples the core's
+  // acknowledge on the fourth. The acknowledge rises 3 to 4 clk periods after
+  // that request, so this holds for clk periods from 0.5 to 1 ns
+  localparam int REQUEST_EDGE     = 3;
+  localparam int ACKNOWLEDGE_EDGE = 4;
 
   localparam int MAX_STREAM   = 2048;
   localparam int CUT_CASES    = 20;
@@ -77,8 +86,9 @@ module cut_reset_tb;
   int cut_tile [CUT_CASES];
   int cut_beat [CUT_CASES];
 
-  // counter reads: reset after the acknowledge reached the register side, or
-  // after the request left it, with its offset and width
+  // counter reads: reset after the register side first sampled the
+  // acknowledge, or after it raised its request, with its offset from that
+  // reg_clk edge and its width
   bit  read_after_acknowledge [READ_CASES];
   real read_offset [READ_CASES];
   real read_width [READ_CASES];
@@ -116,11 +126,20 @@ module cut_reset_tb;
   int expected_out;
   int cycle;
 
+`ifndef PORTS_ONLY
   // counter value at the register side's captures
   real counter_changed;
   real counter_changed_before;
   int  captures;
   real capture_steady;
+
+  // where a counter read's reset fell
+  int  register_edges;
+  int  level_edge;
+  real level_time;
+  int  sampled_edge;
+  real sampled_time;
+`endif
 
   // checking and ending
   function automatic void fail(string text);
@@ -253,6 +272,7 @@ module cut_reset_tb;
     end
   endfunction
 
+`ifndef PORTS_ONLY
   // counter value as the register side captures it: it has captured at an
   // edge when it shows the answer just after that edge
   always @(dut.u_ctrl.counter_value) begin
@@ -281,6 +301,26 @@ module cut_reset_tb;
       end
     end
   end
+
+  // counter request raised and acknowledge first sampled, by reg_clk edge
+  initial begin
+    register_edges = 0;
+    forever begin
+      @(posedge reg_clk);
+      register_edges++;
+    end
+  end
+
+  always @(posedge dut.u_regs.counter_level) begin
+    level_edge = register_edges;
+    level_time = $realtime;
+  end
+
+  always @(posedge dut.u_regs.u_counter_acknowledge_sync.first_stage) begin
+    sampled_edge = register_edges;
+    sampled_time = $realtime;
+  end
+`endif
 
   // register port
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -520,21 +560,35 @@ module cut_reset_tb;
                    : "did not end");
   endtask
 
-  // a counter read with a core reset on its way back
+  // a counter read with a core reset on its way back. Once the register side
+  // has sampled the acknowledge it captures the count, which the core must
+  // not answer again after its reset. A reset before the acknowledge leaves
+  // the request unanswered, and the read ends with zero when the register
+  // side sees the core restart
   task automatic read_case(input int index);
     bit ended;
     bit read_done;
-    bit found;
-    bit acknowledged;
+    bit placed;
     int count;
+    int edge_number;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string name;
+    string where;
+`ifndef PORTS_ONLY
+    bit acknowledged;
+    int request_edge;
+    int raised_edge;
+    int first_sampled_edge;
+    real reset_after;
     int earlier_captures;
     bit read_captured;
     real read_steady;
-    logic [31:0] value;
-    string name;
-    name = $sformatf("reset %0.1f ns after the %0s, %0.1f ns wide", read_offset[index],
-                     read_after_acknowledge[index] ? "acknowledge reached the register side"
-                                                  : "request left the register side",
+`endif
+    edge_number = read_after_acknowledge[index] ? ACKNOWLEDGE_EDGE : REQUEST_EDGE;
+    name = $sformatf("reset %0.1f ns after reg_clk edge %0d of the request, %0s, %0.1f ns wide", read_offset[index],
+                     edge_number, read_after_acknowledge[index] ? "after the acknowledge reached the register side"
+                                                               : "before the core's acknowledge",
                      read_width[index]);
 
     run_job(1'b0, 64, 64, 64, 64, -1, 0, ended);
@@ -543,46 +597,76 @@ module cut_reset_tb;
       return;
     end
     count = model.beats_in;
+    expected = read_after_acknowledge[index] ? 32'(count) : 32'h0;
     expect_register(BEATS_IN_ADDRESS, 32'(count), "BEATS_IN", $sformatf("job %0d before the read", job_number));
 
     read_done = 1'b0;
-    found = 1'b0;
+    placed = 1'b0;
+`ifndef PORTS_ONLY
     acknowledged = 1'b0;
+    raised_edge = 0;
+    first_sampled_edge = 0;
+    reset_after = 0.0;
+    level_time = -1.0;
+    sampled_time = -1.0;
     earlier_captures = captures;
+`endif
     fork
       begin
         register_read(BEATS_IN_ADDRESS, value);
         read_done = 1'b1;
       end
       begin
-        wait (dut.u_regs.counter_level === 1'b1 || read_done);
-        if (read_after_acknowledge[index])
-          wait (dut.u_regs.u_counter_acknowledge_sync.first_stage === 1'b1 || read_done);
+        wait (reg_req === 1'b1);
+`ifndef PORTS_ONLY
+        request_edge = register_edges;
+`endif
+        repeat (edge_number) @(posedge reg_clk);
+        #(read_offset[index]);
         if (!read_done) begin
-          found = 1'b1;
-          #(read_offset[index]);
+          placed = 1'b1;
+`ifndef PORTS_ONLY
           acknowledged = dut.u_ctrl.counter_acknowledge === 1'b1;
+          raised_edge = level_time >= 0.0 ? level_edge - request_edge : 0;
+          first_sampled_edge = sampled_time >= 0.0 ? sampled_edge - request_edge : 0;
+          reset_after = $realtime - (read_after_acknowledge[index] ? sampled_time : level_time);
+`endif
           rst_n = 1'b0;
           #(read_width[index]);
           rst_n = 1'b1;
         end
       end
     join
+    if (!placed)
+      fail($sformatf("counter read %0d: the read ended before the reset could be placed", index + 1));
+    if (value !== expected)
+      fail($sformatf("counter read %0d (%0s): BEATS_IN reads 0x%08h, expected 0x%08h", index + 1, name, value,
+                     expected));
+    where = "";
+
+`ifndef PORTS_ONLY
+    // the schedule against the crossing it stands for
     read_steady = capture_steady;
     read_captured = captures > earlier_captures;
-    if (!found)
-      fail($sformatf("counter read %0d: the read ended before the reset could be placed", index + 1));
-    if (value !== 32'(count) && value !== 32'h0)
-      fail($sformatf("counter read %0d (%0s): BEATS_IN reads 0x%08h, expected 0x%08h or 0", index + 1, name,
-                     value, count));
+    where = $sformatf("; request raised on edge %0d, %0s, reset %0.3f ns after the %0s with the acknowledge %0s, %0s",
+                      raised_edge, first_sampled_edge != 0
+                        ? $sformatf("acknowledge sampled on edge %0d", first_sampled_edge)
+                        : "acknowledge not sampled",
+                      reset_after, read_after_acknowledge[index] ? "sample" : "request",
+                      acknowledged ? "high" : "low",
+                      read_captured ? $sformatf("value steady %0.3f ns at the capture", read_steady) : "no capture");
+    if (placed && (raised_edge != REQUEST_EDGE || acknowledged != read_after_acknowledge[index] ||
+                   first_sampled_edge != (read_after_acknowledge[index] ? ACKNOWLEDGE_EDGE : 0) ||
+                   reset_after < read_offset[index] - 0.0005 || reset_after > read_offset[index] + 0.0005))
+      fail($sformatf("counter read %0d: the reset fell off its schedule%0s", index + 1, where));
+`endif
 
     wait_core_back();
     model.core_reset();
     expect_register(STATUS_ADDRESS, DONE, "STATUS", $sformatf("after counter read %0d", index + 1));
     expect_register(BEATS_IN_ADDRESS, 32'h0, "BEATS_IN", $sformatf("after counter read %0d", index + 1));
-    $display("COUNTER read %0d of %0d: %0s: BEATS_IN 0x%08h of 0x%08h, acknowledge %0s at the reset, %0s",
-             index + 1, READ_CASES, name, value, count, acknowledged ? "high" : "low",
-             read_captured ? $sformatf("value steady %0.3f ns at the capture", read_steady) : "no capture");
+    $display("COUNTER read %0d of %0d: %0s: BEATS_IN 0x%08h of 0x%08h%0s", index + 1, READ_CASES, name, value,
+             count, where);
   endtask
 
   function automatic void set_cut(int index, int samples, int shortest, int longest, int max_length, int tile,
@@ -686,6 +770,12 @@ module cut_reset_tb;
              clock_period, register_period, CUT_CASES, READ_CASES);
     if (!(clock_period > 0.05 && clock_period < 1000.0))
       abort_run($sformatf("clk period %0.3f ns is out of range", clock_period));
+    if (!(clock_period > 0.5 && clock_period < register_period / 4.0))
+      abort_run($sformatf("clk period %0.3f ns is outside the counter reads' schedule, 0.5 to %0.3f ns",
+                          clock_period, register_period / 4.0));
+`ifdef PORTS_ONLY
+    $display("ports only: counter resets on their schedule alone");
+`endif
 
     // clocks, with reg_clk at an odd phase to clk
     fork
