@@ -783,3 +783,67 @@ at 13:32.
    SIGNOFF PASS chartres_jde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    idle_power_pct: FAIL, cannot build /work/rel13/scripts/vcd_window.c
    OSError: [Errno 28] No space left on device
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3's RTL and lays out both
+revisions again (record Late cuts and counter reads, commits e656694 to
+2616ccb).
+
+Release run 13 (commit e8ffb25): the record of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts were built by ``make eco`` in the working checkout at commit
+e8ffb25 (synthesis at 21:50 UTC on 2026-12-23, the base again from 22:13 to 22:22 after the route
+stage's new step, the revision by 22:29). The base's ``setup_slack_ns`` and
+both revisions' ``wire_length_um`` had moved more than the record check's
+2% from release 1.3's, so the two sign-offs ran with ``--record`` and
+``--only`` the checks that give the record's figures, side by side (6 jobs
+each), from 22:29 and 22:33. The later commits up to 2616ccb change the
+bench, the sign-off configurations' extra bench and documents, which none
+of those checks reads.
+
+::
+
+   signoff run signoff/chartres_jde.toml -D run=main --record -j 6 \
+     --only bench,size,placement,routing,power,slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,record
+
+   SIGNOFF PARTIAL chartres_jde (not signed off): 13 passed; not applicable: record
+   SIGNOFF PARTIAL chartres_jde_eco (not signed off): 13 passed; not applicable: record
+
+   base      setup/func/SS     0.015163 ns, u_bank_array.g_bank[7].captured[4]$_DFF_P_/QN to u_gather.u_build.g_out_group[5].out_word[4]$_DFF_P_/D
+   base      hold/func/FF      0.008898 ns, grad_in_tdata[341] to u_grad_write.g_entry[0].stored_data[341]$_DFF_P_/D
+   base      slew/func/SS      0 pins over; worst rebuffer15109/A 0.2261 ns (at most 0.32)
+   base      power total       88.480 mW, leakage 2.424 mW
+   revision  setup/func/SS     0.022284 ns, jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.009063 ns, u_scatter.tiles_done[2]$_DFFE_PP_/QN to u_gather.u_rows.captured_valid$_DFF_P_/SI
+   revision  slew/func/SS      0 pins over; worst hold22070/A 0.3128 ns (at most 0.32)
+   revision  power total       88.586 mW, leakage 2.425 mW
+
+(figures from each report, read with ``scripts/signoff_figures.py``.) The
+timing audits behind ``sdc``, ``constrained`` and ``exceptions`` took 6,300
+to 6,500 s and the ``routing`` check 7,200 s there, against about 50
+minutes for a whole sign-off in release runs 11 and 12. The own checks of
+``make signoff`` ran on the same layouts beside them and all passed on both
+levels::
+
+   floorplan check: 30 passed, 0 failed
+   utilization_pct: PASS, 47.31% (cells 14988.2 um2, macros 11938.1 um2, core 201.312 x 282.690 um), core fixed at RTL freeze 201.312 x 282.690 um for 46%, at least 45%
+   slvt_pct: PASS, 5.5% SLVT (5221 of 94591 standard cells, LVT 14392, RVT 74978), limit 32%
+   reset_xprop: PASS, 0 of 10 control outputs unknown after both resets (320 samples)
+   uniform_rows_pct: PASS lowest 95.3% (L 76, M 76, backward)
+   cut_reset: PASS, lanes 8 and 16, 112 jobs checked, 0 errors
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 5.3% (idle 1.640 mW, load 31.228 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
+   memory_clocks: PASS, 18 memories, 98195 accesses, 0 lost, 0 idle pulses, 0 capture errors, 0 pulses without access
+   eco_cells_pct: PASS, 0.05% (11 added, 32 resized, 13 moved, 0 removed of 102344 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 5.3% (idle 1.646 mW, load 31.349 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
+   memory_clocks: PASS, 18 memories, 98195 accesses, 0 lost, 0 idle pulses, 0 capture errors, 0 pulses without access
+
+The last three lines are the revision's. Release run 14, one plain ``make
+signoff`` from a clean checkout of the commit that adds these figures,
+follows.

@@ -499,3 +499,33 @@ routing.
      - 0 router violations
      - 16,223 (sign-off cell area)
      - Memory clock gates, Release runs
+   * - ``main`` (first build of release 1.4)
+     - beeedb2 (RTL), working checkout
+     - global route: stopped on 1 edge over the adjusted capacity (98.0, 102.6 um, free tracks)
+     -
+     -
+     -
+     - 0 short of tracks (1 edge over the adjusted capacity)
+     -
+     -
+     - Late cuts and counter reads
+   * - ``main`` (release run 13)
+     - e8ffb25, working checkout, ``--record --only`` (13 checks)
+     - GDS; 13 sign-off checks pass; own checks pass
+     - +2.2 final (+15.2 in sign-off)
+     - 0
+     - +9.3 at FF (+8.9 in sign-off)
+     - 0 (one round of spreading cleared 1 edge)
+     - 0 router violations
+     - 16,295 (sign-off cell area)
+     - Late cuts and counter reads, Release runs
+   * - ``eco`` (release run 13)
+     - e8ffb25, working checkout, ``--record --only`` (13 checks), on run ``main``
+     - GDS, views; 13 sign-off checks pass; own checks pass
+     - +13.8 final (+22.3 in sign-off)
+     - 0
+     - +9.3 at FF (+9.1 in sign-off)
+     - 0 short of tracks (85 edges over the adjusted capacity in the first incremental route, with free tracks)
+     - 0 router violations
+     - 16,297 (sign-off cell area)
+     - Late cuts and counter reads, Release runs
