@@ -180,8 +180,8 @@ SRAM's clock stops at its own gate. An idle engine with both clocks running
 then draws, at TT over the workload's idle window, 1.6 mW in its standard
 cells and 2.3 mW in its 18 SRAMs, which is their leakage alone: 3.9 mW an
 engine, against 56.0 mW in release 1.2, where the SRAMs' clocks ran. At full
-load the standard cells draw 30.5 mW and the SRAMs 30.8 mW (own idle-power
-check on release run 11's base). The SRAM figures rest on their typical
+load the standard cells draw 31.2 mW and the SRAMs 30.8 mW (own idle-power
+check on release 1.4's base, release run 13). The SRAM figures rest on their typical
 models and are estimates. The die's idle budget counts every idle engine
 with its clocks running at 3.9 mW.
 

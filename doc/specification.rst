@@ -539,6 +539,11 @@ Release 1.3 adds a clock gate at every SRAM (design review G-1 to G-4 and
 R7-1, commit 871282c): 85,106 cells (22,729 flops) and 13,341 um2 of cells,
 which fill the same core to 47.33%.
 
+Release 1.4 mends the gradient write's bounds fetch after a cut and the
+counter handshake (design review F-1 and F-2, commit beeedb2): 85,050
+cells (22,730 flops) and 13,334 um2 of cells, which fill the same core to
+47.31%.
+
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
 
