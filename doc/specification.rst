@@ -745,9 +745,11 @@ and of 2 at 16 lanes), sources always valid and sinks always ready. It runs
 such a job forward and backward at M of 32, 80 and 128, and reports the lowest
 of the six. The target is 90%.
 
-The sign-off mutant check passes its bars. Four survivors of the default draw
-and one of ``--seed 2`` change no behaviour at the ports, so no test can catch
-them, and they are listed here.
+The sign-off mutant check passes its bars. The mutants below survive and
+change no behaviour at the ports, so no test can catch them. Release 1.4's
+default draw leaves the second, third and fourth (28 of 30 and 19 of 20
+caught, one set aside by the check's rule), earlier releases' default
+draws left the first as well, and the last is of ``--seed 2``.
 
 .. list-table::
    :header-rows: 1

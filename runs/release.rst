@@ -847,3 +847,53 @@ levels::
 The last three lines are the revision's. Release run 14, one plain ``make
 signoff`` from a clean checkout of the commit that adds these figures,
 follows.
+
+Release run 14 (commit 68eabb8): the release run of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started 2026-12-24 at 00:42:24 UTC with plain ``make signoff`` in a clean
+clone of commit 68eabb8, ``build/`` linked to an empty folder, the locked
+limits beside the clone, on 15 cores with 47 GB of memory and no swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Synthesis, base layout, GDS and views
+     - 00:55:40
+   * - Revision layout, GDS and views
+     - 01:04:44
+   * - Base whole sign-off (8 jobs): SIGNOFF PASS, 29 passed, ``record`` 20
+       of 20
+     - 03:07:04
+   * - Revision own checks (beside the base's sign-off): all PASS
+     - 01:28
+   * - Revision whole sign-off (8 jobs), beside the base's own checks
+     - started 03:07
+
+Both final DEFs equal those of release run 13 (SHA-256 d4d6329a... for the
+base, 0b81e041... for the revision). The base's timing audits (``sdc``,
+``constrained``, ``exceptions``, ``clocks``) took 6,700 s, and the
+``routing`` check ended about ten minutes after them. A whole sign-off of
+the revision started beside the run in the working checkout at 02:19 was
+stopped at 02:30, once the machine had 8 GB left; the run's memory samples
+peaked at 43.5 GB then, and at 27.5 GB before.
+
+::
+
+   SIGNOFF PASS chartres_jde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   drop/VDD pass 1.9319 % (at most 3), 13.5 mV at u_bank_array.g_bank[6].u_ram.u_macro (151.526, 262.896)
+   drop/VSS pass 1.7136 % (at most 3), 12 mV at u_bank_array.g_bank[6].u_ram.u_macro (151.526, 262.512)
+   mutants  all: 93.333 % (at least 85), 28 of 30 caught (1 set aside); control: 95 % (at least 70), 19 of 20 caught
+
+   eco_cells_pct: PASS, 0.05% (11 added, 32 resized, 13 moved, 0 removed of 102344 standard cells), limit 5%
+   eco_macros: PASS, 18 SRAMs with the base's masters, places and orientations
+   eco_grid: PASS, VDD, VSS with the base's 131082 special wires and vias
+   scan_chains: PASS, 17 of 17 chains shift 1423 cycles intact (178 to 1407 flops)
+   idle_power_pct: PASS, 5.3% (idle 1.646 mW, load 31.349 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
+   memory_clocks: PASS, 18 memories, 98195 accesses, 0 lost, 0 idle pulses, 0 capture errors, 0 pulses without access
+
+(the last six lines are the revision's own checks.)
+
