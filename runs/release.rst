@@ -869,8 +869,11 @@ limits beside the clone, on 15 cores with 47 GB of memory and no swap.
      - 03:07:04
    * - Revision own checks (beside the base's sign-off): all PASS
      - 01:28
-   * - Revision whole sign-off (8 jobs), beside the base's own checks
-     - started 03:07
+   * - Base own checks (beside the revision's sign-off): all PASS
+     - 03:48
+   * - Revision whole sign-off (8 jobs): SIGNOFF PASS, 30 passed,
+       ``record`` 20 of 20
+     - 05:02
 
 Both final DEFs equal those of release run 13 (SHA-256 d4d6329a... for the
 base, 0b81e041... for the revision). The base's timing audits (``sdc``,
@@ -895,5 +898,16 @@ peaked at 43.5 GB then, and at 27.5 GB before.
    idle_power_pct: PASS, 5.3% (idle 1.646 mW, load 31.349 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
    memory_clocks: PASS, 18 memories, 98195 accesses, 0 lost, 0 idle pulses, 0 capture errors, 0 pulses without access
 
-(the last six lines are the revision's own checks.)
+(the last six lines are the revision's own checks.) The revision's whole
+sign-off::
+
+   SIGNOFF PASS chartres_jde_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   revision  setup/func/SS     0.022284 ns (at least 0), jag_in_tvalid to u_scatter.beats_taken[11]$_DFF_P_/D
+   revision  hold/func/FF      0.009063 ns (at least 0), u_scatter.tiles_done[2]$_DFFE_PP_/QN to u_gather.u_rows.captured_valid$_DFF_P_/SI
+   revision  slew/func/SS      0 pins over; worst hold22070/A 0.3128 ns (at most 0.32)
+   drop/VDD 1.93 %, drop/VSS 1.72 % (at most 3)
+
+``make signoff`` ended at 05:02:31 with exit status 0, and the machine's memory
+in use peaked at 43.5 GB, with the stopped sign-off beside it. The run
+took 4 hours 20 minutes, most of it in the two levels' timing audits. Release 1.4 is released at commit 68eabb8.
 
