@@ -49,7 +49,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all synth lanes floorplan place cts route final gds equiv equiv-place sim early bench signoff test ci \
   clean FORCE \
   checks check-floorplan check-utilization check-slvt check-scan check-scan-final check-reset check-uniform-rows check-cut-reset \
-  uniform-sweep checks-fail bench-quality \
+  check-held-lengths uniform-sweep checks-fail bench-quality \
   check-idle-power views eco check-eco-cells check-eco-scan eco-signoff port-logic hold-gap input-registers \
   signoff-base signoff-eco signoff-run-base signoff-run-eco checks-base checks-eco cell-report \
   check-memory-clocks check-memory-clocks-final pictures
@@ -308,6 +308,11 @@ check-uniform-rows:
 check-cut-reset:
 	$(CHECK_ENV) $(PYTHON) scripts/check_cut_reset.py --build $(BUILD)/checks/cut_reset
 
+# forward jobs whose length stream is held back, so that the block waits for
+# lengths with a row in hand, at both lane counts, from tb/held_lengths_tb.sv
+check-held-lengths:
+	$(CHECK_ENV) $(PYTHON) scripts/check_held_lengths.py --build $(BUILD)/checks/held_lengths
+
 # each SRAM clocked for its accesses alone and its capture register loaded
 # after each read, on the full-net dump of the workload run: the RTL's here,
 # a final netlist's as the idle-power check wrote it
@@ -320,7 +325,7 @@ check-memory-clocks-final: check-idle-power
 	  --log $(BUILD)/checks/idle_power_$(RUN)/workload.log --build $(BUILD)/checks/memory_clocks_$(RUN)
 
 checks: check-floorplan check-utilization check-slvt check-scan check-reset check-uniform-rows check-cut-reset \
-  check-memory-clocks
+  check-held-lengths check-memory-clocks
 
 # every uniform-row job with rows of 32 elements or more, at either lane count
 SWEEP_LANES ?= 8
@@ -405,6 +410,8 @@ checks-fail:
 	$(CHECK_ENV) $(PYTHON) scripts/check_cut_reset.py --replace tests/cases/counter_reset_bad/jde_ctrl.sv \
 	  --build $(BUILD)/checks/cut_reset_counter_bad \
 	  | grep -q '^cut_reset: FAIL, .*counter \(captures of a changing value\|request answered\)'
+	$(CHECK_ENV) $(PYTHON) scripts/check_held_lengths.py --replace tests/cases/held_lengths_bad/jde_scatter_decode.sv \
+	  --build $(BUILD)/checks/held_lengths_bad | grep -q '^held_lengths: FAIL, .*jobs did not end'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised.def \
 	  | grep -q '^eco_cells_pct: FAIL'
 	$(PYTHON) scripts/check_eco_cells.py tests/cases/eco_cells_bad/base.def tests/cases/eco_cells_bad/revised_macro.def \

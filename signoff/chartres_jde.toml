@@ -32,6 +32,12 @@ top = "cut_reset_tb"
 files = ["tb/jde_reference_pkg.sv", "tb/cut_reset_tb.sv"]
 defines = ["PORTS_ONLY"]
 
+# forward jobs whose length stream is held back, so that the block waits for
+# lengths with a row in hand
+[[extra_bench]]
+top = "held_lengths_tb"
+files = ["tb/jde_reference_pkg.sv", "tb/held_lengths_tb.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
