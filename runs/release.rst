@@ -911,3 +911,19 @@ sign-off::
 in use peaked at 43.5 GB, with the stopped sign-off beside it. The run
 took 4 hours 20 minutes, most of it in the two levels' timing audits. Release 1.4 is released at commit 68eabb8.
 
+
+After release 1.4
+-----------------
+
+Commit b1129f5 adds a bench (record Held lengths) to ``make checks`` and to
+both sign-off configurations' extra benches; the RTL, constraints and flow
+are unchanged.
+
+Release run 15 (commit ec89255)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started 2026-12-25 at 00:34:07 UTC with plain ``make signoff`` in a clean
+clone of commit ec89255, ``build/`` linked to an empty folder, the locked
+limits beside the clone, on 15 cores with 47 GB of memory and no swap. A
+clean-clone CI run (``.ci/run``, empty ``HOME``) ran beside its first
+minutes and passed in 463 s.
