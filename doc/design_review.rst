@@ -13,8 +13,7 @@ the plan of that change before it was taken up, R7-1 the finding of the
 review of the plan and the draft RTL by a reviewer who had no part in them,
 and R6-1 to R6-3 the findings of the review of release 1.2. F-1 and F-2 are
 faults found in release 1.3's RTL, which release 1.4 mends. T-1 is a fault
-that passed every test of release 1.4, and the test that now catches it;
-the RTL is unchanged. Each finding is
+that only the held-lengths bench catches; the RTL is right. Each finding is
 kept here with the fix that the design carries and the test or run that
 covers it. Test names are runs of the testbench
 (``+test=NAME``).
@@ -499,15 +498,16 @@ covers it. Test names are runs of the testbench
        the assertion fires on release 1.3's handshake (``checks-fail``)
    * - T-1
      - One operator of the scatter decode's split test changed (``&&`` to
-       ``||`` between ``row_valid[next_row]`` and ``far_tile[next_row]``)
-       passed every test of release 1.4. With the stream's last row in hand
-       and the later lengths 0 and not yet taken, the faulty decode issues
-       the row as a pass that does not end its beat, and the job never ends.
-       No bench held the length stream back while the jagged stream ran.
-     - minor (a test missing; the RTL is right)
-     - No RTL change. A new bench holds the length source back until
-       ``jag_in`` has been still for 64 cycles, with good lengths and with
-       trailing lengths of 0 (runs/held_lengths.rst).
+       ``||`` between ``row_valid[next_row]`` and ``far_tile[next_row]``).
+       With the stream's last row in hand and the later lengths 0 and not
+       yet taken, the faulty decode issues the row as a pass that does not
+       end its beat, and the job never ends. The main, uniform-row and cut
+       and reset benches pass it: none holds the length stream back while
+       the jagged stream runs.
+     - minor (a test; the RTL is right)
+     - No RTL change. The held-lengths bench holds the length source back
+       until ``jag_in`` has been still for 64 cycles, with good lengths and
+       with trailing lengths of 0 (runs/held_lengths.rst).
      - ``make check-held-lengths`` (tb/held_lengths_tb.sv, 17 jobs at 8 and
        16 lanes, also a sign-off extra bench); 12 of them never end on the
        faulty file (``checks-fail``)

@@ -1,9 +1,10 @@
 Held lengths (after release 1.4)
 ================================
 
-A one-line fault in the scatter's segment decode passed every test of
-release 1.4 (doc/design_review.rst, T-1). This record gives why, and the
-bench that now catches it. The RTL is unchanged.
+The held-lengths bench catches a one-line fault in the scatter's segment
+decode that every other bench passes (doc/design_review.rst, T-1). This
+record gives the fault, what the other benches leave out, and the bench's
+runs. The RTL is release 1.4's.
 
 The fault
 ---------
@@ -29,8 +30,8 @@ lengths come no row is left to end the beat: ``BUSY`` stays set and the tiles
 after the row's tile never come out. This breaks the interface document's
 rule that a job always ends once its input streams have arrived (Errors).
 
-Why no test caught it
----------------------
+What the other benches leave out
+--------------------------------
 
 The fault shows only when the decode waits for a row after a pass that ends
 inside a beat, that is when the length stream falls behind the jagged stream.
@@ -50,8 +51,8 @@ cycles of test=errors only, with no far row in the slot.
 The bench
 ---------
 
-``tb/held_lengths_tb.sv`` is a new bench beside the main, uniform-row and
-cut and reset benches, which are unchanged. Its length source holds back
+``tb/held_lengths_tb.sv`` stands beside the main, uniform-row and cut and
+reset benches, which are unchanged. Its length source holds back
 the length beats from a given one on until ``jag_in`` has taken a beat and
 then none for 64 cycles. It runs 17 forward jobs at each lane count:
 
@@ -91,6 +92,21 @@ with Verilator, as the sign-off builds its benches (random initial values),
 gives 0 errors on the RTL and the same 12 unended jobs on the fault's file.
 
 The bench is an extra bench of both sign-off configurations, so the
-sign-off's mutant and coverage checks run it. The checks that read it (lock,
-design, bench, mutants, coverage) were run on the commit that adds it, for
-both levels; their results are in the README.
+sign-off's mutant and coverage checks run it. With it, the sign-off's lock,
+design, bench, mutants and coverage checks pass on both levels (working
+checkout with the files of commit b1129f5)::
+
+   PASS  coverage     3 of 3 items passed, 51 s
+           note: lines: 98.2% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.3% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 294 s
+           all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+           control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+           note: survivor 11 (all): rtl/jde_scatter_bounds.sv:192: u_scatter.u_bounds.rows[205] stuck at 0 (Yosys's $dff, pin Q, bit 9 of 10)
+           note: survivor 30 (all): rtl/jde_ctrl.sv:249: '!refuse' stuck at 0 in '(state == STATE_CHECK) && !refuse', in the logic of u_ctrl.bounds_valid
+           note: survivor 100 (control): rtl/jde_ctrl.sv:269: u_ctrl.accept inverted as the condition of 'if (accept) begin', in the logic of u_ctrl.job_samples
+
+(the base's; the revision's give the same survivors.) The survivors are
+those of release 1.4, which the specification lists (Verification). The
+sign-off's default draw does not hold the split-test fault, so its mutant
+check does not show this bench's kill; ``make checks-fail`` does.
