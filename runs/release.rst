@@ -927,3 +927,42 @@ clone of commit ec89255, ``build/`` linked to an empty folder, the locked
 limits beside the clone, on 15 cores with 47 GB of memory and no swap. A
 clean-clone CI run (``.ci/run``, empty ``HOME``) ran beside its first
 minutes and passed in 463 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Both layouts and their views (synthesis to the revision's GDS)
+     - 00:47:29
+   * - Revision own checks (beside the base's sign-off): all PASS
+     - 01:00:35
+   * - Base sign-off (8 jobs): SIGNOFF PASS, ``record`` 20 of 20
+     - 02:03:18
+   * - Base own checks (beside the revision's sign-off): all PASS
+     - 02:17:45
+   * - Revision sign-off (8 jobs): SIGNOFF PASS, ``record`` 20 of 20
+     - 03:13:08
+
+Both final DEFs equal those of release runs 13 and 14 (SHA-256 d4d6329a...
+for the base, 0b81e041... for the revision). ``make signoff`` ended at
+03:13:23 with exit status 0 after 2 hours 39 minutes; the largest single
+process held 17.8 GB. The clone's ``git status`` was empty at the end.
+
+::
+
+   SIGNOFF PASS chartres_jde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   drop/VDD pass 1.9319 % (at most 3), drop/VSS pass 1.7136 % (at most 3)
+   mutants  all: 93.333 % (at least 85), 28 of 30 caught (1 set aside); control: 95 % (at least 70), 19 of 20 caught
+   held_lengths: PASS, lanes 8 and 16, 34 jobs checked, 0 errors
+   idle_power_pct: PASS, 5.3% (idle 1.640 mW, load 31.228 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
+
+   SIGNOFF PASS chartres_jde_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   drop/VDD 1.9333 %, drop/VSS 1.7151 % (at most 3)
+   mutants  all: 93.333 % (at least 85), 28 of 30 caught (1 set aside); control: 95 % (at least 70), 19 of 20 caught
+   eco_cells_pct: PASS, 0.05% (11 added, 32 resized, 13 moved, 0 removed of 102344 standard cells), limit 5%
+   idle_power_pct: PASS, 5.3% (idle 1.646 mW, load 31.349 mW), limit 15%, SRAMs idle 2.320 mW, load 30.806 mW
+
+Every other own check of both levels passed with the figures of release
+run 14. Release 1.4.1 is released at commit ec89255: release 1.4's RTL,
+constraints, flow and layouts with the held-lengths bench.
